@@ -5,9 +5,9 @@
 # group gets a buffer at its centre. The buffers are then grouped the same
 # way, level by level, until the driver's own group is small enough. Every
 # sink is so the same number of buffers from the driver, with short wires at
-# the leaves. The tree's buffers and branches are kept from the repairs,
-# which would rebuild them as chains; only the root net, from the driver to
-# the top buffers, is left to them. detailed_placement legalizes the buffers
+# the leaves. The leaf buffers and their branches are kept from the repairs,
+# which would rebuild them as chains; the upper levels span the whole level
+# and are left to the repairs, which add repeaters on their long wires. detailed_placement legalizes the buffers
 # afterwards.
 
 proc sink_point {iterm} {
@@ -73,13 +73,14 @@ proc collapse_buffers {net} {
     return $removed
 }
 
-proc build_fanout_tree {net buffer_master max_fanout} {
+proc build_fanout_tree {net buffer_master max_fanout trunk_master trunk_fanout} {
     set block [ord::get_db_block]
     if {$net eq "NULL"} { error "fanout tree: no net" }
     set net_name [$net getName]
     set removed [collapse_buffers $net]
-    set master [[ord::get_db] findMaster $buffer_master]
-    if {$master eq "NULL"} { error "fanout tree: no cell $buffer_master" }
+    foreach name [list $buffer_master $trunk_master] {
+        if {[[ord::get_db] findMaster $name] eq "NULL"} { error "fanout tree: no cell $name" }
+    }
 
     set items {}
     foreach iterm [$net getITerms] {
@@ -91,11 +92,13 @@ proc build_fanout_tree {net buffer_master max_fanout} {
     set level 0
     set buffers 0
     set kept {}
-    while {[llength $items] > $max_fanout} {
+    set limit $max_fanout
+    set master [[ord::get_db] findMaster $buffer_master]
+    while {[llength $items] > $limit} {
         incr level
         set next {}
         set index 0
-        foreach group [median_groups $items $max_fanout] {
+        foreach group [median_groups $items $limit] {
             set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 0 }]] / double([llength $group]))}]
             set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / double([llength $group]))}]
             # Buffer and branch net get distinct names: netlist readers such
@@ -113,15 +116,21 @@ proc build_fanout_tree {net buffer_master max_fanout} {
             [$buffer findITerm Y] connect $branch
             set input [$buffer findITerm A]
             $input connect $net
-            lappend kept $buffer $branch
+            if {$level == 1} {
+                lappend kept $buffer $branch
+            }
             lappend next [list $x $y $input]
             incr index
             incr buffers
         }
         set items $next
+        # Above the leaves the branches span the level, so fewer and
+        # stronger buffers keep their slew in bounds.
+        set limit $trunk_fanout
+        set master [[ord::get_db] findMaster $trunk_master]
     }
     foreach object $kept {
         $object setDoNotTouch 1
     }
-    puts "fanout tree: $net_name drives $sinks sinks through $level levels of $buffer_master ($buffers buffers, at most $max_fanout loads each) in place of $removed buffers"
+    puts "fanout tree: $net_name drives $sinks sinks through $level levels of $buffer_master and $trunk_master ($buffers buffers, at most $max_fanout and $trunk_fanout loads) in place of $removed buffers"
 }

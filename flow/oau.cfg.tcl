@@ -89,6 +89,13 @@ set trunk_rounds 6
 set min_routing_layer M2
 set max_routing_layer M7
 
+# The top's wires cross the partitions, which leaves the repeaters that the
+# slew and load repair puts on them nowhere to stand but the channels. On
+# the global routes that repair added about 3,000 buffers, took the worst
+# slack from -39 ps to -537 ps and overflowed the channel under the third
+# slice, so the top repairs slew and load after its clock tree only.
+set groute_repair_design 0
+
 # POWER GRID
 # Static drop budget: 1.5% of 0.63 V, 9.45 mV, from the M9 pins down to the
 # partitions' M6 pins and the top's rails. At 2.5 W/mm2 over the die
@@ -100,6 +107,9 @@ set max_routing_layer M7
 # J*10.8*0.25*50^2/8 = 3.35 mV: 4.6 mV (0.73%). The bumps' spacing is chip
 # integration's and dominates.
 set strap_pitch_m7 10.8
+set strap_width_m7 0.544
+set strap_spacing_m7 0.096
+set strap_offset_step 0.048             ;# um, the M5 track pitch
 set strap_pitch_m8 10.8
 set strap_pitch_m9 10.8
 

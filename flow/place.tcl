@@ -19,7 +19,7 @@ source $flow_dir/scan_stitch.tcl
 # place instead; the repairs below buffer its root net from the port, for
 # which the case is lifted while they run.
 source $flow_dir/fanout_tree.tcl
-build_fanout_tree [[$block findBTerm scan_en] getNet] $tree_buffer $tree_fanout
+build_fanout_tree [[$block findBTerm scan_en] getNet] $tree_buffer $tree_fanout $tree_trunk_buffer $tree_trunk_fanout
 join_regions
 global_placement -incremental -density $place_density
 

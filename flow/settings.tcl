@@ -33,6 +33,8 @@ set scan_sync_first_stage {(^|\.)meta(\\?\[|\$|$)}   ;# the first flop of oau_sy
 set scan_out_buffer BUFx2_ASAP7_75t_R
 set tree_buffer BUFx4_ASAP7_75t_R        ;# scan_en tree
 set tree_fanout 16
+set tree_trunk_buffer BUFx12f_ASAP7_75t_R ;# scan_en tree above the leaves
+set tree_trunk_fanout 6
 
 # CLOCK TREE
 # Skew within the ports' 30 ps window at sign-off. The first Vt named gives
@@ -45,6 +47,7 @@ set macro_clock_names {rclk wclk}
 
 # TIMING REPAIR
 set setup_margin 5.0                     ;# ps
+set groute_repair_design 1               ;# slew and load repair again on the global routes
 set hold_margin 5.0                      ;# ps
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 

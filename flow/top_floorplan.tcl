@@ -156,10 +156,26 @@ foreach box $slices index {0 1 2 3} {
         [lmap pattern $partition_control_registers { string map [list DESTINATION $destination BIST [expr {$index + 1}]] $pattern }]
 }
 
-# The west port gate stands in the margin west of the intake, beside the
-# shader handshake pins that it closes.
-set gated_y [lmap {name layer x y} $oau_intake_pins { expr {$name in $west_gated_pins ? $y + $intake_y0 : [continue]} }]
-fence west_gate [list [list 0 [expr {[tcl::mathfunc::min {*}$gated_y] - 3.0}] $intake_x0 [expr {[tcl::mathfunc::max {*}$gated_y] + 3.0}]]] $west_gate_registers
+# The west port gate stands in the margin west of the intake, in a box
+# beside each shader handshake pin that it closes, with the gate that drives
+# that pin. One box over the span of the three pins fenced off the margin
+# between them (52 to 156 um), where the shader ports' repair buffers must
+# stand, and they were legalized up to 200 um away.
+set gate_boxes {}
+foreach {name layer x y} $oau_intake_pins {
+    if {$name ni $west_gated_pins} continue
+    set pin_y [expr {$y + $intake_y0}]
+    lappend gate_boxes [list 0 [expr {$pin_y - 3.0}] $intake_x0 [expr {$pin_y + 3.0}]]
+}
+fence west_gate $gate_boxes $west_gate_registers
+set gate_group [$block findGroup west_gate]
+foreach name $west_gated_pins {
+    foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        $gate_group addInst [$iterm getInst]
+        dict set fenced [$iterm getInst] west_gate
+    }
+}
 
 # The ring stop, the reset synchronizers and the intake's own reset and BIST
 # registers in the west column below the intake, by the ring, reset and
