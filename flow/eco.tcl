@@ -46,9 +46,11 @@ set timing_missed [expr {[dict get $before setup] < $setup_margin || [dict get $
                          || [dict get $before limits] > 0}]
 if {$timing_missed} {
     global_route -start_incremental
-    unset_case_analysis [get_ports scan_en]
-    repair_design
-    set_case_analysis 0 [get_ports scan_en]
+    if {$late_repair_design} {
+        unset_case_analysis [get_ports scan_en]
+        repair_design
+        set_case_analysis 0 [get_ports scan_en]
+    }
     repair_timing -setup -setup_margin $setup_margin
     unset_dont_use $hold_delay_cells
     repair_timing -hold -hold_margin $hold_margin

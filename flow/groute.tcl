@@ -43,7 +43,7 @@ report_worst_slack -min -digits 1
 # Same order and margins as after the tree; the routes of the changed nets
 # are updated in place.
 global_route -start_incremental
-if {$groute_repair_design} {
+if {$late_repair_design} {
     unset_case_analysis [get_ports scan_en]
     repair_design
     set_case_analysis 0 [get_ports scan_en]
@@ -54,7 +54,7 @@ repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_delay_cells
 # The setup and hold repairs' new buffers can break slew limits on the
 # longer routes again.
-if {$groute_repair_design} {
+if {$late_repair_design} {
     unset_case_analysis [get_ports scan_en]
     repair_design
     set_case_analysis 0 [get_ports scan_en]

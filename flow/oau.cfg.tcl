@@ -93,8 +93,9 @@ set max_routing_layer M7
 # slew and load repair puts on them nowhere to stand but the channels. On
 # the global routes that repair added about 3,000 buffers, took the worst
 # slack from -39 ps to -537 ps and overflowed the channel under the third
-# slice, so the top repairs slew and load after its clock tree only.
-set groute_repair_design 0
+# slice, and in the ECO it left 806 router violations, so the top repairs
+# slew and load after its clock tree only.
+set late_repair_design 0
 
 # POWER GRID
 # Static drop budget: 1.5% of 0.63 V, 9.45 mV, from the M9 pins down to the

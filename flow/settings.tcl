@@ -47,7 +47,7 @@ set macro_clock_names {rclk wclk}
 
 # TIMING REPAIR
 set setup_margin 5.0                     ;# ps
-set groute_repair_design 1               ;# slew and load repair again on the global routes
+set late_repair_design 1                ;# slew and load repair again on the global and detailed routes
 set hold_margin 5.0                      ;# ps
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
