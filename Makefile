@@ -24,19 +24,18 @@ FLOW_COMMON := flow/settings.tcl flow/outline.tcl flow/load.tcl $(LAYOUT_TOOL_FI
 .PHONY: layout outline views images check-floorplan check-floorplan-cases ci ci-flow FORCE
 # The slice and the intake are laid out to GDS side by side, each on
 # FLOW_THREADS threads, and their views written from the routed layouts; the
-# top is laid out on those views through its clock tree. Its global route
-# still overflows after timing repair, so it stops there.
+# top is laid out on those views to GDS, and its own views are written.
 layout:
 	$(MAKE) -j2 slice-final intake-final
 	$(MAKE) views
-	$(MAKE) top-cts top-place
+	$(MAKE) top-final top-place
+	$(MAKE) top-views
 views: slice-views intake-views
 images: $(foreach level,slice intake top,$(level)-image)
 
 # CONTINUOUS INTEGRATION
-# ci-flow synthesizes and lays out every level at full size, as far as the
-# flow goes (the partitions to GDS, the top to placement); ci runs every
-# check that a landing must pass.
+# ci-flow synthesizes and lays out every level at full size to GDS; ci runs
+# every check that a landing must pass.
 ci-flow:
 	$(MAKE) synth
 	$(MAKE) layout

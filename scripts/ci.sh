@@ -44,10 +44,10 @@ for level in $levels; do
     signoff run "signoff/$level.toml" --early "build/$level/layout/4_place.def" --out "build/ci/early/$level"
 done
 
-# ROUTED PARTITIONS
+# ROUTED LEVELS
 # Placement, macros, supplies, routing, slack and electrical rules on the
-# final layout of every level that routes; misses stand in signoff/pending.
-for level in oau_slice oau_intake; do
+# final layout of every level; misses stand in signoff/pending.
+for level in $levels; do
   step "signoff layout $level" \
     signoff run "signoff/$level.toml" --only placement,macros,grid,routing,slack,electrical -j 8 \
     --out "build/ci/layout/$level"
