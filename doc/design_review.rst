@@ -100,7 +100,7 @@ Reviewers who had no part in the plan were given only the requirements and the p
    * - DR-18
      - After a core reset alone, ticket numbers restart while the shaders keep running, so a record from before the reset is taken for the reservation that reuses its ticket number, and that reservation's own record is dropped as a duplicate.
      - serious
-     - Open: the reservation port is to stay closed after a core reset alone, with records accepted and dropped, until software confirms over the ring that no old ticket or record is left; the port opens by itself at power-on.
+     - A core reset alone sets ``CONTROL.reset_hold`` of the intake, which keeps ``rsv_req_ready`` low while records are still accepted and dropped, until software writes the bit to confirm that no wave holds an old ticket or record. Power-on (the ring reset asserted in any cycle of the core reset) clears it.
      - open (a late record from before a core reset after a reservation has reused its number)
    * - DR-19
      - A flush left counters valid, so a buffer that came back to a unit after another unit had advanced it reused old offsets, and nothing said when a flush was complete.
@@ -110,5 +110,5 @@ Reviewers who had no part in the plan were given only the requirements and the p
    * - DR-20
      - Tickets of a few bytes each that fall in one L2 line merge one after the other; when the first record arrives last, its data waits in the accumulator while the slices read one ticket a cycle, about 39 cycles against the 12-cycle bound.
      - moderate
-     - Open: the number of tickets merged into one open line is to be limited from the latency budget, and the rest sent as further writes of the same line with their own credits.
+     - A line takes at most 4 tickets (12 - 9 measured cycles of chain leave 3 more commits). The fourth closes it with its byte enables, and a fifth ticket in the same L2 line starts a further write with its own credit. The RTL assertion on the bound follows every ticket in the open line; before the fix it checked only the ticket right after the completed one and would not have fired.
      - open (32 tickets of 4 bytes in one line, record 0 last)

@@ -46,6 +46,10 @@ What each reset clears:
      - kept
      - kept
      - cleared
+   * - ``CONTROL.reset_hold`` of the intake
+     - set
+     - kept
+     - cleared
    * - Ring stops and any frame in the ring
      - kept
      - cleared
@@ -59,7 +63,17 @@ The L2 link state is cleared in every ``clk`` cycle in which the core reset and 
 
 While a domain is in reset no port behind it accepts or offers a transfer. The core domain enters reset at the second rising ``clk`` edge after ``rst_n`` falls (the third when ``rst_n`` falls within a setup time of the first). From that edge until the first cycle of the core domain out of reset, ``rsv_req_ready``, ``rec_ready``, ``l2f_rsp_ready``, ``rsv_rsp_valid``, ``l2f_req_valid`` and ``l2w_valid`` are low. The top gates them with its own flop copies of the distributed reset, so they change only at clock edges. A transfer accepted before the domain enters reset is lost with the rest of the core state, except that ``l2w`` credits and fill tags keep counting as the link state rules above say. The ring domain enters reset likewise at the second rising ``ring_clk`` edge after ``ring_rst_n`` falls; from then until it leaves reset ``ring_out_valid`` is low and ``ring_in_valid`` is ignored.
 
-The core domain's first cycle out of reset comes within 8 ``clk`` cycles after ``rst_n`` rises. In that cycle ``rsv_req_ready``, ``rec_ready`` and ``l2f_rsp_ready`` rise together, and a transfer offered in it is accepted as in any other cycle. The ring domain's first cycle out of reset comes within 8 ``ring_clk`` cycles after ``ring_rst_n`` rises, and a frame whose first flit arrives in it is performed.
+The core domain's first cycle out of reset comes within 8 ``clk`` cycles after ``rst_n`` rises. After power-on, ``rsv_req_ready``, ``rec_ready`` and ``l2f_rsp_ready`` rise together in that cycle, and a transfer offered in it is accepted as in any other cycle. After a core reset alone, ``rec_ready`` and ``l2f_rsp_ready`` rise in that cycle in the same way, but ``rsv_req_ready`` stays low until software clears ``CONTROL.reset_hold`` (see Reservation hold after a core reset). The ring domain's first cycle out of reset comes within 8 ``ring_clk`` cycles after ``ring_rst_n`` rises, and a frame whose first flit arrives in it is performed.
+
+Reservation hold after a core reset
+-----------------------------------
+
+Ticket numbers restart at 0 after a core reset, while the shaders may still hold tickets from before it and records for them. Such a record that arrived after its ticket number had been handed out again would be taken as the new reservation's record, and the new record would be dropped as a duplicate. The unit cannot tell the two apart, so reservations stay closed until software has seen to it that no old ticket or record is left.
+
+- A core reset alone sets ``CONTROL.reset_hold`` of the intake (stop 1). Power-on clears it. A core reset counts as power-on when the ring reset, as synchronized into the core domain, is asserted in any cycle of it; the ring reset may end first.
+- While ``reset_hold`` is 1, ``rsv_req_ready`` is low. ``rec_ready`` follows its usual rules, and every record accepted meanwhile is dropped and counted as stated under Record port, since no ticket is in flight.
+- Software clears ``reset_hold`` by a write to ``CONTROL`` with bit 1 set, once every wave that held a ticket from before the reset has sent its record or abandoned it. A write with bit 1 clear leaves it as it is. From the second ``clk`` cycle after the intake performs the write, ``rsv_req_ready`` follows its usual rules again, so the write's frame comes back on ``ring_out`` with reservations already open.
+- A write during the core reset is answered with ``error`` and has no effect, as for every core register. Another core reset alone during the hold keeps it set, and a ring reset alone leaves it as it is.
 
 Reservation port
 ----------------
@@ -105,7 +119,7 @@ Outcome where requests meet:
 - Back-to-back reservations on one counter, both hits, are accepted one a cycle. The second gets the first's offset plus the first's size.
 - A hit behind a miss waits. Responses stay in request order, and no request is accepted while a miss is served.
 - A hit is answered within 5 cycles of its acceptance (acceptance in cycle ``n``, ``rsv_rsp_valid`` high in cycle ``n+5`` at the latest), when ``rsv_rsp_ready`` is high.
-- ``rsv_req_ready`` is low while 256 tickets are in flight (allocated and not yet released), during a miss, a flush or a BIST drain, and while the response path is full.
+- ``rsv_req_ready`` is low while 256 tickets are in flight (allocated and not yet released), during a miss, a flush or a BIST drain, while the response path is full, and while ``CONTROL.reset_hold`` is 1.
 
 Counter cache and the fill port
 -------------------------------
@@ -158,7 +172,7 @@ L2 serves ``l2f_req`` in order, so a read that follows a write-back of the same 
 
 A flush (``CONTROL.flush`` of the intake) stops reservations, writes back every valid counter and then invalidates it. A later miss on a flushed counter reads the flushed value. L2 makes a write-back visible to every later access to that counter, from any unit, once it has accepted it on ``l2f_req``; software may move an append buffer to another unit once ``CONTROL.flush`` reads 0.
 
-A core reset alone clears the counter cache, so offsets handed out since a counter's last write-back are lost with it. Software flushes before a planned core reset; after any other it rewrites the counter words of the buffers this unit owned, and withdraws reservations for them that were waiting on ``rsv_req`` across the reset.
+A core reset alone clears the counter cache, so offsets handed out since a counter's last write-back are lost with it. Software flushes before a planned core reset; after any other it rewrites the counter words of the buffers this unit owned, and withdraws reservations for them that were waiting on ``rsv_req`` across the reset. Both are done before it clears ``CONTROL.reset_hold``.
 
 Record port
 -----------
@@ -195,7 +209,7 @@ Processing of an accepted record for ticket ``t`` that is awaiting its record:
 #. Parity. A parity error on any lane whose mask bit is set poisons the ticket: every L2 line that carries a byte of the ticket is sent with ``poison`` set. The record is written as usual. ``PARITY_COUNT`` is incremented.
 #. Completion. The ticket is complete once its window write is issued. A ticket with ``S = 0`` is complete without a write.
 
-A record whose ticket is not awaiting a record (not in flight, already received, or from before a core reset) is accepted and dropped. Ticket numbers are reused, so this holds only while the ticket's number has not been allocated again: a late record must arrive before 256 more reservations, or it is taken as the record of the reservation that reused its number. ``DROP_COUNT`` is incremented, and the first such record's ticket and wave id are held in ``DROP_TICKET`` and ``DROP_WAVE`` until software clears ``DROP_TICKET.valid``.
+A record whose ticket is not awaiting a record (not in flight, already received, or from before a core reset) is accepted and dropped. Ticket numbers are reused, so a duplicate record is told apart only while its ticket's number has not been allocated again: it must arrive before 256 more reservations, or it is taken as the record of the reservation that reused its number. A record from before a core reset is always dropped, because no ticket is allocated until software clears ``CONTROL.reset_hold``. ``DROP_COUNT`` is incremented, and the first such record's ticket and wave id are held in ``DROP_TICKET`` and ``DROP_WAVE`` until software clears ``DROP_TICKET.valid``.
 
 ``rec_ready`` is high when the core domain is out of reset, no BIST holds the port, and the record path has room. With ``LANES`` = 32 the path takes one beat a cycle. With ``LANES`` below 32 a beat takes ``ceil(32/LANES)`` cycles and ``rec_ready`` is low in between.
 
@@ -230,6 +244,7 @@ Release rules:
 - Every reserved byte reaches L2 exactly once, in a line at the byte address that its reservation gave it, with its enable set. No byte that was not reserved has its enable set.
 - Tickets are released in ticket order. A ticket is released once it and every earlier in-flight ticket are complete. A line carries the bytes of one ticket, or of successive tickets when they fall in the same L2 line.
 - The last line of a ticket is merged with the first line of the next ticket when both have the same line address and the next ticket is already complete; otherwise it is sent alone. Merging never waits for a ticket that is not complete.
+- A line carries the bytes of at most 4 tickets (``MERGE_LIMIT``). When a fifth successive ticket falls in the same L2 line, the line is sent with the byte enables of its 4 tickets, and the fifth ticket starts a further line at the same address, sent with its own credit. A ticket of size zero ends the line before it, as it joins no line.
 - At most one line is sent a cycle, and only with a credit. A contiguous stream of 128-byte reservations leaves at one line a cycle at any alignment.
 - Tickets with a size of zero make no line.
 - A line is sent within 12 cycles of the last window write that contributes to it, without contention (credits available and every earlier ticket already released).
@@ -336,7 +351,7 @@ Every counter is 32 bits, stops at its largest value, and is cleared by a write 
    * - 0x01
      - ``CONTROL``
      - RW
-     - [0] write 1 to start a flush; reads 1 while the flush runs.
+     - [0] ``flush``: write 1 to start a flush; reads 1 while the flush runs. [1] ``reset_hold``: set by a core reset alone, cleared at power-on and by a write with this bit set; reads 1 while reservations are held (see Reservation hold after a core reset).
    * - 0x02
      - ``STATUS``
      - RO
@@ -393,7 +408,7 @@ Every counter is 32 bits, stops at its largest value, and is cleared by a write 
 BIST
 ----
 
-A write of 1 to ``BIST_CTRL`` starts BIST. The unit first drops ``rsv_req_ready`` and keeps accepting records until every ticket in flight has been released and no fill or write-back is outstanding. It then drops ``rec_ready``, waits until the record path is empty, and starts the five BIST controllers together. Each runs a march test with a masked-write element through the write and read ports of all its macros in parallel. When every controller is done, the ports reopen and ``BIST_STATUS`` shows the result. A BIST run takes at most 20,000 core cycles from the start of the controllers.
+A write of 1 to ``BIST_CTRL`` starts BIST. The unit first drops ``rsv_req_ready`` and keeps accepting records until every ticket in flight has been released and no fill or write-back is outstanding. It then drops ``rec_ready``, waits until the record path is empty, and starts the five BIST controllers together. Each runs a march test with a masked-write element through the write and read ports of all its macros in parallel. When every controller is done, the ports reopen (``rsv_req_ready`` still stays low while ``CONTROL.reset_hold`` is 1) and ``BIST_STATUS`` shows the result. A BIST run takes at most 20,000 core cycles from the start of the controllers.
 
 A BIST start while a wave still holds a reservation waits for that wave's record. The window's contents after BIST are undefined; no state that traffic reads from the macros outlives a release, so traffic after BIST is correct.
 

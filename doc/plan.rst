@@ -133,6 +133,8 @@ For the release bound we budget from the cycle in which the intake issues the la
 
 The descriptor is already at the top, because it is streamed ahead (DR-02). The find-first and the commit take three cycles, so the read reaches a slice at least two cycles after the write, as the slice requires. Against the 12 cycles from the macro write, the chain leaves 12 + 2 - 9 = 5 cycles for register slices on the long paths (completion, commit and head across the die). At the ports, a record accepted in cycle ``n`` with no contention gives its last line on ``l2w`` by cycle ``n + REC_LATENCY + 2 + 12``. The testbench measures this at the ports, and an assertion checks the 12-cycle bound inside.
 
+Merging adds to this chain. The sequencer commits one ticket a cycle, so a line that takes ``k`` tickets closes ``k - 1`` decisions after the one that opened it, and the oldest data waits that long in the accumulator. The worst case is a line whose last write belongs to its first ticket while the later tickets are already complete (32 tickets of 4 bytes in one L2 line, record 0 last): without a limit that line left about 39 cycles after its last write. The measured chain is 9 cycles (``line_release_cycles`` of the contiguous workload, which closes each line at the decision of the ticket that wrote it last), so ``k - 1`` may be at most 12 - 9 = 3. A line therefore takes at most ``MERGE_LIMIT`` = 4 tickets. The fourth closes it as its own first line, and a fifth ticket in the same L2 line starts a further write with its own credit. The contiguous workload merges two tickets a line and keeps one line a cycle, and a line of 4 tickets spends one credit per 4 commits, so the limit costs no rate.
+
 Clocks, resets and modes
 ------------------------
 
@@ -377,9 +379,9 @@ Sizes: two counters, one cache entry, two waves, two tickets, two ``l2w`` credit
      - 3,586,316
      - 14 s
    * - resets
-     - two reservations, one ring frame, one core reset, one ring reset, one power-on
-     - 4,545,721
-     - 23 s
+     - two reservations, one ring frame, one core reset, one ring reset, one power-on, the reservation hold
+     - 4,357,178
+     - 30 s
 
 Reservation pipeline model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -393,7 +395,7 @@ What the models found
 
 - A flush that ends once its write-backs are sent does not make a counter safe to move. The write-back can still sit in L2's queue when the other unit reads the counter (broken variant ``flush-without-read``). We decided that a flush ends with a fill read behind its write-backs and finishes on that read's response. Since L2 serves ``l2f`` in order, the response shows that L2 has performed every earlier write-back. The unit keeps a write-back flag, set by each write-back and cleared by a matching fill response, as L2 link state, so that it survives a core reset; a flush issues the final read only when the flag is set. This changes the interface specification, section Counter cache and the fill port.
 - A core reset loses every counter value held in the CAM since its last write-back. Software must rewrite the counter words of the buffers that the unit held before they are used again, and only after a flush (with its final read) has shown that no older write-back is left in L2. A reservation held on ``rsv_req`` across the reset for such a counter must be withdrawn. The model's software does this.
-- A late record (a duplicate, or one from before a core reset) is dropped only while its ticket number has not been handed out again. Once it has, the record is taken for the new reservation and the new wave's own record is dropped as a duplicate; the unit cannot tell them apart. A record held on ``rec`` across a core reset is accepted in the first cycle out of reset, and the first reservation after a core reset always misses, so no ticket is handed out before that record is checked. Late records must reach the unit before 256 more reservations. The first run of the message model found this as a counterexample.
+- A late record (a duplicate, or one from before a core reset) is dropped only while its ticket number has not been handed out again. Once it has, the record is taken for the new reservation and the new wave's own record is dropped as a duplicate; the unit cannot tell them apart. Duplicates must reach the unit before 256 more reservations. After a core reset the ticket numbers restart at 0, so the first reservation after it reissues the number of any old ticket (DR-18). Reservations are therefore held after a core reset alone until software clears ``CONTROL.reset_hold``, which it does once no wave holds an old ticket or record. Power-on clears the hold, because no shader survives it. The message model's software clears the hold only then, and without the hold (broken variant ``reservations-open-after-reset``) it takes a record held on ``rec`` across the reset for the reissued ticket 0.
 - Fill tags must outnumber the reads that L2 can hold at once. Each abandoned read needs a core reset, so 8-bit tags are ample; with one tag value the stale response is installed (``narrow-tag``).
 - The ring rule stated under Clocks, resets and modes: without it a frame is performed twice (``ring-half-kept``).
 - The design review's fixes hold, and each breaks when undone: the stale tag taken (DR-06, ``stale-tag``), credits cleared at a core reset (DR-07, ``credits-cleared``), no record table (DR-05, ``no-record-table``), ``rec_ready`` dropped at the BIST start, which deadlocks with a wave holding a reservation (DR-15, ``bist-closes-records``), and poison taken from the descriptor (DR-16, ``poison-in-descriptor``).
@@ -404,7 +406,7 @@ What had to be decided, besides the above:
 
 - A miss stalls the pipeline and no request is accepted while it is served; the ticket stall counts tickets against the intake's copy of the head, which lags the top's.
 - The descriptor may reach the top before the record, so nothing that a record decides (poison) may travel in the descriptor.
-- Merging joins two tickets at most in one line; a third ticket in the same L2 line is sent as a line of its own, with disjoint byte enables.
+- The message model merges two tickets at most in one line; a third ticket in the same L2 line is sent as a line of its own, with disjoint byte enables. The RTL merges up to ``MERGE_LIMIT`` = 4 (see Latency budgets), which the model's two tickets do not reach.
 - Power-on returns the whole system, L2 included, to its start.
 
 What they leave out
@@ -413,7 +415,7 @@ What they leave out
 - The events are not combined across the three configurations: parity errors and duplicates only meet plain traffic, counter moves never meet a reset, and each run has at most one ring frame, one reset of each kind and two to four reservations.
 - The record path's contents: compaction, rotation, exact bytes, lane masks and the byte enables inside a line. Data is modelled by which reservation wrote a ticket's lines.
 - Timing: ``REC_LATENCY``, the read-after-write spacing in the slices, the find-first, the 5-cycle and 12-cycle bounds and the credit loop. A record's acceptance is one step, the BIST run is one step, and reservation responses are taken at once.
-- The ring carries only flush and BIST start frames, with no register side effects; frames passing a stop are not modelled.
+- The ring carries only flush and BIST start frames, with no register side effects; frames passing a stop are not modelled. Software's write that clears ``CONTROL.reset_hold`` is one step, not a ring frame.
 - The other unit is abstract, and overlapping core and ring resets outside power-on are not modelled (software never does it).
 - The reservation model has no resets, no ticket allocation or ticket stall and no BIST hold, and follows the plan's stage split (the entry written at the add). A split that writes the entry a stage later is not modelled.
 
