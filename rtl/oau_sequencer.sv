@@ -35,32 +35,45 @@ module oau_sequencer
   input  logic [TICKET_BITS-1:0] cmp_ticket    // for the latency check only
 );
 
+  // A line takes at most MERGE_LIMIT tickets. A ticket committed three
+  // decisions after the one that opened its line still leaves within the
+  // release bound, and a fourth later one would not.
+  localparam int MERGE_LIMIT = 4;
+
   // STATE
   // The find-first reads its own copy of the pointer, which halves the load on
   // the pointer register at the head of the find-first's first stage.
   logic       open_valid;   // the last committed ticket's last line is still being built
+  logic [1:0] open_count;   // tickets in the open line
   logic [3:0] credits;      // l2w credits not yet promised to a line
 
   // DECISION
   // The open line is closed in every cycle in which the ticket at the pointer
   // cannot join it, so a line never waits for a ticket that is not complete.
   // A ticket that would close both the open line and its own first line waits
-  // one cycle, to keep to one line a cycle.
+  // one cycle, to keep to one line a cycle. The ticket that fills the open
+  // line up to MERGE_LIMIT closes it as its own first line, and the next
+  // ticket starts a new write to the same L2 line.
+  logic open_full;
   logic complete;
   logic has_credit;
   logic joined;
   logic conflict;
+  logic needs_credit;
   logic commit;
   logic load;
   logic merge;
   logic close_open;
   logic close_first;
+  logic close_full;
   logic emit;
 
+  assign open_full = open_count == 2'(MERGE_LIMIT - 1);
   assign complete = head_valid & (frontier != pointer);
   assign has_credit = (credits != 4'd0) | credit_return;
   assign joined = open_valid & head_joins;
   assign conflict = open_valid & ~head_joins;
+  assign needs_credit = head_spans | (joined & open_full);
 
   always_comb begin
     if (head_zero) begin
@@ -68,13 +81,14 @@ module oau_sequencer
     end else if (conflict) begin
       commit = complete & has_credit & ~head_spans;
     end else begin
-      commit = complete & (~head_spans | has_credit);
+      commit = complete & (~needs_credit | has_credit);
     end
   end
 
   assign load = commit & ~head_zero;
   assign merge = load & joined;
-  assign close_first = load & head_spans;
+  assign close_full = merge & open_full & ~head_spans;
+  assign close_first = (load & head_spans) | close_full;
   assign close_open = has_credit & open_valid & ~(complete & joined);
   assign emit = close_open | close_first;
   assign pop = commit;
@@ -98,12 +112,20 @@ module oau_sequencer
     end else begin
       pointer <= commit ? pointer_plus : pointer;
       scan_pointer <= commit ? pointer_plus : pointer;
-      open_valid <= load | (open_valid & ~close_open);
+      open_valid <= (load & ~close_full) | (open_valid & ~close_open & ~merge);
       case ({credit_return, emit})
         2'b10: credits <= credits_plus;
         2'b01: credits <= credits_minus;
         default: credits <= credits;
       endcase
+    end
+  end
+
+  // OPEN LINE COUNT
+  // A ticket that spans leaves its second line open with itself alone in it.
+  always_ff @(posedge clk) begin
+    if (load) begin
+      open_count <= (merge & ~head_spans) ? open_count + 1'b1 : 2'd1;
     end
   end
 
@@ -258,12 +280,14 @@ module oau_sequencer
   // LATENCY CHECK
   // A ticket whose completion reaches the bitmap in cycle x while release is
   // idle (every earlier ticket committed, no line open, its descriptor queued,
-  // two credits free) must be committed, with its last line closed or taken
-  // over by the next ticket, by decisions no later than x+7. A decision leaves
-  // on l2w_valid 6 cycles later (5 to the port register, checked above, and
-  // the port register), so each of its lines is sent by x+13. The slices
-  // write the ticket's record in cycle x+1, so this is the 12-cycle bound.
-  // Resets last at least 16 cycles, so none can fall inside the window.
+  // two credits free) must be committed, and the line that holds its last
+  // bytes closed, by decisions no later than x+7. A decision leaves on
+  // l2w_valid 6 cycles later (5 to the port register, checked above, and the
+  // port register), so each of its lines is sent by x+13. The slices write
+  // the ticket's record in cycle x+1, so this is the 12-cycle bound. An open
+  // line holds the last open_count tickets committed, so tickets merged
+  // behind the completed one count against the bound too. Resets last at
+  // least 16 cycles, so none can fall inside the window.
   logic uncontended;
 
   assign uncontended = cmp_valid
@@ -278,8 +302,8 @@ module oau_sequencer
               || pointer[TICKET_BITS-1:0] != $past(cmp_ticket, 8))
         else $error("ticket %0d not committed 7 cycles after an uncontended completion", $past(cmp_ticket, 8));
       assert (!($past(reset_n, 8) && $past(uncontended, 8))
-              || !(open_valid && pointer[TICKET_BITS-1:0] == $past(cmp_ticket, 8) + 1'b1))
-        else $error("last line of ticket %0d still open 7 cycles after an uncontended completion", $past(cmp_ticket, 8));
+              || !(open_valid && TICKET_BITS'(pointer[TICKET_BITS-1:0] - $past(cmp_ticket, 8)) <= TICKET_BITS'(open_count)))
+        else $error("line with ticket %0d still open 7 cycles after an uncontended completion", $past(cmp_ticket, 8));
     end
   end
 
