@@ -25,7 +25,8 @@ reservation_SET :=
 # name: the configuration it starts from, what it breaks, and the checks
 # that may report it (an extended regular expression, no quotes)
 MODEL_FAULTS := stale-tag narrow-tag no-record-table flush-without-read credits-cleared \
-  bist-closes-records poison-in-descriptor ring-half-kept no-bypass late-lru flush-without-drain
+  bist-closes-records poison-in-descriptor ring-half-kept reservations-open-after-reset \
+  no-bypass late-lru flush-without-drain
 
 stale-tag_BASE := messages-resets
 stale-tag_SET := FAULT=1
@@ -58,6 +59,10 @@ poison-in-descriptor_TRIPS := line poison differs
 ring-half-kept_BASE := messages-resets
 ring-half-kept_SET := FAULT=7
 ring-half-kept_TRIPS := ring access performed twice
+
+reservations-open-after-reset_BASE := messages-resets
+reservations-open-after-reset_SET := FAULT=8
+reservations-open-after-reset_TRIPS := record from before a core reset taken
 
 no-bypass_BASE := reservation
 no-bypass_SET := FAULT=1

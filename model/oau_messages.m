@@ -71,7 +71,8 @@ type
     counter: CounterId;      -- stands for the data: which reservation wrote it
     offset: Offset;
     bad: boolean;            -- parity error
-    late: boolean;           -- reference only: held on the port across a core reset
+    late: boolean;           -- reference only: a duplicate or from before a core reset
+    stale: boolean;          -- reference only: from before a core reset
   end;
 
   Descriptor: record
@@ -162,7 +163,8 @@ var
   core_acknowledge: boolean;
   frame_performed: 0..2;
 
-  -- L2 LINK STATE, cleared only at power-on
+  -- KEPT BY A CORE RESET ALONE, cleared at power-on
+  reset_hold: boolean;                      -- CONTROL.reset_hold: reservations closed
   tag: Tag;
   writeback_unproven: boolean;              -- a write-back may not yet be performed in L2
 
@@ -250,6 +252,7 @@ begin
   undefine rec_port.offset;
   undefine rec_port.bad;
   undefine rec_port.late;
+  undefine rec_port.stale;
 end;
 
 procedure clear_pipe();
@@ -455,6 +458,7 @@ begin
   ring_request := false;
   undefine ring_command;
   frame_performed := 0;
+  reset_hold := false;
   credits := CREDITS;
   tag := 0;
   writeback_unproven := false;
@@ -506,15 +510,16 @@ ruleset w: WaveId; c: CounterId; s: Size do
   end;
 endruleset;
 
--- A late record (duplicate, or from before a core reset) can only be told
--- apart while its ticket number has not been handed out again. The waves
--- send one only before that, and the unit hands out no ticket whose number a
--- late record on the port carries.
+-- A duplicate record can only be told apart while its ticket number has not
+-- been handed out again. The waves send one only before that, and the unit
+-- hands out no ticket whose number a duplicate on the port carries. A record
+-- from before a core reset may come at any time: the reservation hold keeps
+-- its ticket number from being handed out again first.
 ruleset w: WaveId; bad: boolean do
   rule "wave sends its record"
     (waves[w].state = W_HOLD | waves[w].state = W_SENT | waves[w].state = W_LATE)
     & !rec_port.valid
-    & (waves[w].state = W_HOLD | generation[waves[w].ticket] = waves[w].generation)
+    & (waves[w].state != W_SENT | generation[waves[w].ticket] = waves[w].generation)
     & (waves[w].state = W_HOLD | !bad) & (PARITY = 1 | !bad)
     & (DUPLICATES = 1 | waves[w].state != W_SENT)
   ==>
@@ -525,6 +530,7 @@ ruleset w: WaveId; bad: boolean do
     rec_port.offset := waves[w].offset;
     rec_port.bad := bad;
     rec_port.late := waves[w].state != W_HOLD;
+    rec_port.stale := waves[w].state = W_LATE;
     if waves[w].state = W_HOLD then
       waves[w].state := W_SENT;
     else
@@ -545,6 +551,7 @@ endruleset;
 -- RESERVATION PATH
 rule "intake accepts a reservation"
   !core_in_reset & rsv_port.valid & !pipe.valid & bist = B_IDLE & flush = F_IDLE
+  & (!reset_hold | FAULT = 8)
 ==>
 var w: WaveId;
 begin
@@ -563,7 +570,7 @@ ruleset e: EntryId do
     !core_in_reset & pipe.valid & miss = M_IDLE
     & entries[e].valid & entries[e].counter = pipe.counter
     & in_flight(head_seen, tail) < TICKETS
-    & !(rec_port.valid & rec_port.late & rec_port.ticket = ticket_of(tail))
+    & !(rec_port.valid & rec_port.late & !rec_port.stale & rec_port.ticket = ticket_of(tail))
   ==>
   var t: Ticket; offset: Offset;
   begin
@@ -678,6 +685,9 @@ begin
     accept := true;
   endif;
   if accept then
+    if rec_port.stale then
+      error "record from before a core reset taken for a reissued ticket";
+    endif;
     awaiting[t] := false;
     if isundefined(descriptors[t].size) | descriptors[t].size > 0 then
       window[t].valid := true;
@@ -1006,6 +1016,17 @@ ruleset c: CounterId do
   end;
 endruleset;
 
+-- Software writes CONTROL.reset_hold once the shaders hold no ticket or
+-- record from before the core reset. The write is one step here; the ring
+-- handshake is checked with the flush and BIST frames.
+rule "software reopens reservations"
+  reset_hold & !core_in_reset & !(rec_port.valid & rec_port.stale)
+  & !exists w: WaveId do waves[w].state = W_LATE endexists
+==>
+begin
+  reset_hold := false;
+end;
+
 -- RESETS
 rule "core reset asserted"
   !core_in_reset & core_resets_left > 0
@@ -1030,8 +1051,10 @@ begin
   endfor;
   if rec_port.valid then
     rec_port.late := true;
+    rec_port.stale := true;
   endif;
   clear_core();
+  reset_hold := true;
   for t: Ticket do
     window[t].valid := false;
     undefine window[t].counter;

@@ -6,6 +6,7 @@ TICKETS = 256
 MAX_SIZE = 128
 LANES = 32
 L2W_CREDITS = 8
+MERGE_LIMIT = 4
 COUNT_MAX = 0xFFFFFFFF
 
 # Register addresses at each stop
@@ -109,8 +110,11 @@ class Oau:
     def power_on(self):
         self.tag = 0
         self.core_reset()
+        self.reset_hold = False
 
     def core_reset(self):
+        """A core reset alone; power_on() clears the hold that it sets."""
+        self.reset_hold = True
         self.cache = OrderedDict()
         self.tickets = {}
         self.head = 0
@@ -131,6 +135,8 @@ class Oau:
 
     def reserve(self, counter, size, wave):
         """Returns (offset, ticket, wave, hit)."""
+        if self.reset_hold:
+            raise ModelError("reservation while CONTROL.reset_hold is set")
         if self.tail - self.head >= TICKETS:
             raise ModelError("reservation with 256 tickets in flight")
         if size > MAX_SIZE:
@@ -222,19 +228,24 @@ class Oau:
             entry = self.tickets[self.head]
             low, mask_low, high, mask_high = self.window.pop(entry.sequence)
             first = line_address(entry.base, entry.offset)
+            # a ticket of size zero joins no line, so the line before it leaves
+            if entry.size == 0:
+                self.send_pending()
             for line, data, enable in ((first, low, mask_low), (first + 1, high, mask_high)):
                 if enable == 0:
                     continue
-                if self.pending_line is not None and self.pending_line[0] != line:
+                if self.pending_line is not None and (self.pending_line[0] != line
+                                                      or self.pending_line[4] == MERGE_LIMIT):
                     self.send_pending()
                 if self.pending_line is None:
-                    self.pending_line = [line, bytearray(LINE_BYTES), 0, False]
+                    self.pending_line = [line, bytearray(LINE_BYTES), 0, False, 0]
                 pending = self.pending_line
                 for b in range(LINE_BYTES):
                     if enable >> b & 1:
                         pending[1][b] = data[b]
                 pending[2] |= enable
                 pending[3] = pending[3] or entry.poison
+                pending[4] += 1
             del self.tickets[self.head]
             self.head += 1
         # merging never waits for a ticket that is not complete
@@ -242,7 +253,7 @@ class Oau:
 
     def send_pending(self):
         if self.pending_line is not None:
-            line, data, enable, poison = self.pending_line
+            line, data, enable, poison, _ = self.pending_line
             self.l2.write_line(line, enable, data, poison)
             self.line_count = min(self.line_count + 1, COUNT_MAX)
             self.pending_line = None
@@ -263,7 +274,7 @@ class Oau:
         elif stop == STOP_INTAKE:
             values = {
                 INTAKE_ID: 0x0201,
-                CONTROL: 0,
+                CONTROL: int(self.reset_hold) << 1,
                 STATUS: self.tail % 512,
                 DROP_COUNT: self.drop_count,
                 DROP_TICKET: self.drop_ticket | self.drop_valid << 31,
@@ -295,6 +306,8 @@ class Oau:
             if address == CONTROL:
                 if value & 1:
                     self.flush()
+                if value & 2:
+                    self.reset_hold = False
                 return False
             if address == DROP_TICKET:
                 self.drop_valid = False

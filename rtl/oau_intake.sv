@@ -137,6 +137,7 @@ module oau_intake
   logic [TICKET_BITS-1:0]  desc_ticket;
   logic [DESC_BITS-1:0]    desc_write_data;
   logic                    rsv_busy;
+  logic                    reset_hold;
 
   // RECORD PATH
   logic [3:0]              wr_valid;
@@ -173,7 +174,7 @@ module oau_intake
     .rsv_rsp_valid(rsv_rsp_valid),
     .rsv_rsp_data(rsv_rsp_data),
     .rsv_rsp_ready(rsv_rsp_ready),
-    .hold_rsv(hold_rsv),
+    .hold_rsv(hold_rsv || reset_hold),
     .rel_head(rel_head),
     .lookup_key(lookup_key),
     .match(match),
@@ -381,6 +382,7 @@ module oau_intake
   oau_intake_regs u_regs (
     .clk(clk),
     .core_reset_n(core_reset_n),
+    .ring_reset_core_n(ring_reset_core_n),
     .reg_req(reg_req),
     .reg_write(reg_write),
     .reg_addr(reg_addr),
@@ -400,7 +402,8 @@ module oau_intake
     .parity_event(parity_event),
     .size_event(size_event),
     .stale_event(stale_event),
-    .flush_start(flush_start)
+    .flush_start(flush_start),
+    .reset_hold(reset_hold)
   );
 
   // SCAN

@@ -4,13 +4,14 @@ module oau_intake_regs
 (
   input  logic                   clk,
   input  logic                   core_reset_n,
+  input  logic                   ring_reset_core_n,
 
   // REGISTER ACCESS
   input  logic                   reg_req,
   input  logic                   reg_write,
   input  logic [7:0]             reg_addr,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0]            reg_wdata,       // only CONTROL[0] takes data; other writes clear
+  input  logic [31:0]            reg_wdata,       // only CONTROL[1:0] takes data; other writes clear
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [31:0]            reg_rdata,
   output logic                   reg_error,
@@ -32,7 +33,8 @@ module oau_intake_regs
   input  logic                   size_event,
   input  logic                   stale_event,
 
-  output logic                   flush_start
+  output logic                   flush_start,
+  output logic                   reset_hold       // reservations held after a core reset alone
 );
 
   localparam logic [7:0] ID = 8'h00;
@@ -63,11 +65,33 @@ module oau_intake_regs
   logic [31:0]            read_value;
   logic                   mapped;
   logic                   read_only;
+  logic                   power_on;
+  logic                   hold_clear;
 
   assign write = reg_req && reg_write;
 
   // CONTROL
   assign flush_start = write && reg_addr == CONTROL && reg_wdata[0];
+  assign hold_clear = write && reg_addr == CONTROL && reg_wdata[1];
+
+  // RESERVATION HOLD
+  // A core reset alone restarts the ticket numbers while the shaders may still
+  // hold old tickets and records, so reservations stay closed until software
+  // writes CONTROL[1]. Like the L2 link state, both flops count through the
+  // core reset. power_on marks a core reset that overlapped the ring reset and
+  // lasts until the core leaves reset, because the ring reset may end first
+  // and the rest of a power-on must not look like a core reset alone.
+  always_ff @(posedge clk) begin
+    if (!core_reset_n && !ring_reset_core_n) begin
+      power_on <= 1'b1;
+      reset_hold <= 1'b0;
+    end else if (!core_reset_n) begin
+      reset_hold <= reset_hold || !power_on;
+    end else begin
+      power_on <= 1'b0;
+      reset_hold <= reset_hold && !hold_clear;
+    end
+  end
 
   // COUNTERS
   oau_event_counter u_drop_count (
@@ -139,7 +163,7 @@ module oau_intake_regs
         read_only = 1'b1;
       end
       CONTROL: begin
-        read_value = {31'd0, flush_busy};
+        read_value = {30'd0, reset_hold, flush_busy};
       end
       STATUS: begin
         read_value = {14'd0, flush_busy, fill_busy, 7'd0, tail};

@@ -208,6 +208,16 @@ module oau_tb;
   longint      up_cycle;
   int          wake_cycles;
 
+  // reservation hold after a core reset alone
+  localparam int HOLD_OPEN = 0;
+  localparam int HOLD_SET = 1;
+  localparam int HOLD_CLEARING = 2;              // the write that clears it is in the ring
+  int          hold_state = HOLD_OPEN;
+  int          core_resets_alone;
+  longint      hold_refusals;                    // cycles with a reservation refused in the hold
+  longint      reopen_sent_cycle;
+  longint      reopen_answer_cycle;
+
   request_t    rsv_queue [$];
   record_t     rec_queue [$];
   response_t   expected_responses [$];
@@ -272,7 +282,9 @@ module oau_tb;
   int          worst_release_cycles = -1;
   int          worst_isolated_release = -1;
   int          worst_record_to_line = -1;
+  int          worst_checked_release = -1;
   bit          measure_release;
+  bit          check_release_bound;
   bit          isolated_phase;
 
   // directed cases from the reference model
@@ -389,8 +401,11 @@ module oau_tb;
         entering = 1;
     end
     if (core_state == CORE_WAKING && (rsv_req_ready === 1'b1 || rec_ready === 1'b1 || l2f_rsp_ready === 1'b1)) begin
-      if (!(rsv_req_ready === 1'b1 && rec_ready === 1'b1 && l2f_rsp_ready === 1'b1))
-        fail($sformatf("first cycle out of reset: ready rsv %b rec %b l2f_rsp %b, all must be high",
+      if (hold_state == HOLD_OPEN && !(rsv_req_ready === 1'b1 && rec_ready === 1'b1 && l2f_rsp_ready === 1'b1))
+        fail($sformatf("first cycle out of power-on: ready rsv %b rec %b l2f_rsp %b, all must be high",
+                       rsv_req_ready, rec_ready, l2f_rsp_ready));
+      if (hold_state != HOLD_OPEN && !(rsv_req_ready === 1'b0 && rec_ready === 1'b1 && l2f_rsp_ready === 1'b1))
+        fail($sformatf("first cycle out of a core reset alone: ready rsv %b rec %b l2f_rsp %b, expected 0 1 1",
                        rsv_req_ready, rec_ready, l2f_rsp_ready));
       core_state = CORE_UP;
       up_cycle = cycle;
@@ -408,7 +423,11 @@ module oau_tb;
         fail("core domain not out of reset 8 cycles after rst_n rose");
     end else if ($isunknown({rsv_req_ready, rsv_rsp_valid, rec_ready, l2f_req_valid, l2f_rsp_ready, l2w_valid})) begin
       fail("unknown value on a control output");
+    end else if (hold_state == HOLD_SET && rsv_req_ready !== 1'b0) begin
+      fail("rsv_req_ready high while CONTROL.reset_hold is set");
     end
+    if (core_state == CORE_UP && hold_state == HOLD_SET && rsv_req_valid)
+      hold_refusals++;
     if (power_on_active) begin
       l2w_outstanding = 0;
       credit_due.delete();
@@ -469,6 +488,12 @@ module oau_tb;
     if (entering) begin
       if (core_state == CORE_UP)
         model_core_reset();
+      if (power_on_active) begin
+        hold_state = HOLD_OPEN;
+      end else begin
+        hold_state = HOLD_SET;
+        core_resets_alone++;
+      end
       core_state = CORE_RESET;
       closures_at_entry = rec_closures;
     end
@@ -509,6 +534,16 @@ module oau_tb;
       end
       if (isolated_phase && latency > worst_isolated_release)
         worst_isolated_release = latency;
+    end
+    if (info.bytes > 0 && (measure_release || check_release_bound) && no_credit_cycle < info.write_cycle
+        && info.earlier_write_cycle <= info.write_cycle) begin
+      int latency;
+      latency = int'(cycle - info.write_cycle);
+      if (latency > worst_checked_release)
+        worst_checked_release = latency;
+      if (latency > RELEASE_BOUND)
+        fail($sformatf("line %h of tickets %0d to %0d sent %0d cycles after its last window write, more than %0d",
+                       line_address, info.first_sequence, info.last_sequence, latency, RELEASE_BOUND));
     end
     if (directed) begin
       for (int b = 0; b < LINE_BYTES; b++) begin
@@ -848,9 +883,16 @@ module oau_tb;
       frame_t frame;
       int waited;
       bit cut;
+      bit clears_hold;
+      int resets_at_send;
       while (ring_jobs.size() == 0)
         @(negedge ring_clk);
       job = ring_jobs[0];
+      // a write of CONTROL.reset_hold may open the port at any time until it is answered
+      clears_hold = job.stop == STOP_INTAKE && job.address == CONTROL && job.write && job.data[1];
+      resets_at_send = core_resets_alone;
+      if (clears_hold && hold_state == HOLD_SET)
+        hold_state = HOLD_CLEARING;
       header = {job.stop, job.write, 1'b0, 1'b0, ring_user, job.address};
       ring_user++;
       result = '{data: 32'h0, outcome: RING_LOST, sent_cycle: cycle, answer_cycle: cycle};
@@ -910,6 +952,9 @@ module oau_tb;
                            stop_name(job.stop, job.address), frame.data, job.data));
         end
       end
+
+      if (clears_hold && hold_state == HOLD_CLEARING)
+        hold_state = result.outcome == RING_DONE && core_resets_alone == resets_at_send ? HOLD_OPEN : HOLD_SET;
 
       // what the test asked for
       if (job.outcome >= 0 && result.outcome != job.outcome)
@@ -1179,6 +1224,24 @@ module oau_tb;
     counter_model.flush_end();
   endtask
 
+  // RESERVATION HOLD
+  // Software's word after a core reset alone that no wave holds an old ticket
+  // or record: CONTROL.reset_hold reads 1, the write of bit 1 clears it, and
+  // the port is open again by the time the frame comes back.
+  task automatic reopen_reservations();
+    if (hold_state != HOLD_SET)
+      fail("bench: reservations not held before the write that reopens them");
+    ring_check(STOP_INTAKE, CONTROL, 32'h2, 32'h2);
+    ring_sync();
+    ring_write(STOP_INTAKE, CONTROL, 32'h2);
+    reopen_sent_cycle = ring_sent_cycle;
+    reopen_answer_cycle = ring_answer_cycle;
+    if (hold_state != HOLD_OPEN)
+      fail("reservations still held after the write of CONTROL.reset_hold answered done");
+    ring_check(STOP_INTAKE, CONTROL, 32'h0, 32'h2);
+    ring_sync();
+  endtask
+
   // TESTS
 
   // One contiguous stream of 128-byte reservations on one counter, start 64 + 4
@@ -1420,6 +1483,39 @@ module oau_tb;
       rec_queue.push_back(good_record(issued[i].ticket, issued[i].size));
     drain();
 
+    // 32 tickets of 4 bytes in one L2 line, record 0 last: every other
+    // ticket is complete when ticket 0 comes, so the line goes out as 8 writes
+    // of 4 tickets, and the first within the release bound of ticket 0's write
+    begin
+      logic [47:0] counter_d;
+      int lines_at_start;
+      counter_d = 48'h0000_0C00_00C0;
+      set_counter(counter_d, 24'h0C0003, 32'd5 * 32'd128);
+      issued.delete();
+      for (int i = 0; i < 32; i++)
+        reserve(counter_d, 4);
+      wait_responses();
+      lines_at_start = line_cycles.size();
+      for (int i = 1; i < 32; i++)
+        rec_queue.push_back(good_record(issued[i].ticket, 4));
+      wait_records();
+      wait_cycles(40);
+      if (line_cycles.size() != lines_at_start)
+        fail("line sent before the record of the line's first ticket");
+      worst_checked_release = -1;
+      check_release_bound = 1;
+      rec_queue.push_back(good_record(issued[0].ticket, 4));
+      drain();
+      check_release_bound = 0;
+      if (line_cycles.size() - lines_at_start != 32 / MERGE_LIMIT)
+        fail($sformatf("32 tickets of 4 bytes in one line made %0d line writes, expected %0d",
+                       line_cycles.size() - lines_at_start, 32 / MERGE_LIMIT));
+      if (worst_checked_release < 0)
+        fail("bench: the first line of the merged tickets was not measured");
+      $display("merge chain: first line sent %0d cycles after the last window write of ticket 0",
+               worst_checked_release);
+    end
+
     // L2 withholds credits, then returns them with gaps
     auto_record = 1;
     credits_withheld = 1;
@@ -1547,11 +1643,100 @@ module oau_tb;
   endtask
 
   // Core reset alone in mid-traffic
+  // Three core resets alone in a row, each while release has lines waiting
+  // for credits that L2 returns slowly, and credits come back during and
+  // after every reset. Each reset ends with a record and a reservation on the
+  // ports: the record is taken in the first cycle and dropped, and the
+  // reservation waits for the write of CONTROL.reset_hold.
+  task automatic three_resets_in_release(logic [47:0] counters [5]);
+    credit_delay_min = 30;
+    credit_delay_max = 90;
+    auto_record = 1;
+    for (int r = 0; r < 3; r++) begin
+      logic [47:0] fresh;
+      int lines_at_start;
+      longint credits_at_entry;
+      int outstanding_at_entry;
+      int credits_at_up;
+      longint refusals_before;
+      fresh = 48'h0000_0E20_0000 + 48'(r) * 48'h40;
+      set_counter(fresh, 24'h0E2000 + 24'(r), 32'd77 * 32'(r + 1));
+      lines_at_start = line_cycles.size();
+      for (int i = 0; i < 80; i++)
+        reserve(counters[i % 4], random_range(64, 128));
+      while (line_cycles.size() - lines_at_start < 12)
+        @(negedge clk);
+
+      // no reservation on an owned buffer waits across the reset
+      rsv_enable = 0;
+      while (rsv_req_valid)
+        @(negedge clk);
+      rsv_queue.delete();
+
+      // the reset falls right after a credit comes back, or with a line on l2w
+      if (r == 1) begin
+        while (!l2w_valid)
+          @(negedge clk);
+      end else begin
+        while (!l2w_credit)
+          @(negedge clk);
+      end
+      if (!scoreboard.in_flight() || l2w_outstanding == 0)
+        fail($sformatf("bench: reset %0d of three: release idle or no line holding a credit", r + 1));
+      assert_core_reset();
+      while (core_state != CORE_RESET)
+        @(negedge clk);
+      first_rsv_accept = 0;
+      first_rec_accept = 0;
+      first_fill_accept = 0;
+      first_accepts_armed = 1;
+      credits_at_entry = credits_returned;
+      outstanding_at_entry = l2w_outstanding;
+      // L2 gives the credits back five cycles apart, from inside the reset
+      // to after its end
+      foreach (credit_due[i])
+        credit_due[i] = cycle + 2 + 5 * longint'(i);
+      rsv_queue.push_back('{counter: fresh, size: 8'd24, wave: 24'h0E0E00 + 24'(r)});
+      rec_queue.push_back(make_record(8'(3 * r), 4, '0, 24'h0D0D00 + 24'(r)));
+      rsv_enable = 1;
+      release_core_reset(r == 2 ? 16 : 20);
+      wait_core_up();
+      credits_at_up = int'(credits_returned - credits_at_entry);
+      if (credits_at_up == 0)
+        fail($sformatf("bench: reset %0d of three: no credit came back during the reset", r + 1));
+      wait_cycles(2);
+      if (first_rec_accept != up_cycle)
+        fail($sformatf("reset %0d of three: record offered in the first cycle out of reset %0d taken in %0d",
+                       r + 1, up_cycle, first_rec_accept));
+      if (first_rsv_accept != 0)
+        fail($sformatf("reset %0d of three: reservation taken in cycle %0d with CONTROL.reset_hold set", r + 1,
+                       first_rsv_accept));
+
+      // the records from before the reset are dropped, then software reopens
+      refusals_before = hold_refusals;
+      wait_records();
+      wait_cycles(20);
+      if (hold_refusals - refusals_before < 20)
+        fail($sformatf("bench: reset %0d of three: reservation not offered through the hold", r + 1));
+      reopen_reservations();
+      if (first_rsv_accept <= reopen_sent_cycle || first_rsv_accept > reopen_answer_cycle)
+        fail($sformatf("reset %0d of three: held reservation taken in cycle %0d, the write of CONTROL.reset_hold sent in %0d and answered in %0d",
+                       r + 1, first_rsv_accept, reopen_sent_cycle, reopen_answer_cycle));
+      $display("reset %0d of three: %0d lines held credits at the reset, %0d credits came back by the first cycle out",
+               r + 1, outstanding_at_entry, credits_at_up);
+    end
+    drain();
+    check_release_registers();
+    check_error_registers();
+  endtask
+
   task automatic test_core_reset();
     logic [47:0] counters [5];
     longint read_before;
     longint reset_cycle;
+    longint refusals_before;
     int lines_before;
+    record_t late_records [$];
     for (int i = 0; i < 5; i++) begin
       counters[i] = 48'h0000_0E00_0000 + 48'(i) * 48'h40;
       set_counter(counters[i], 24'h0E0000 + 24'(i), 32'(i) * 32'd1000 + 32'd5);
@@ -1597,6 +1782,7 @@ module oau_tb;
       @(negedge clk);
     reset_cycle = cycle;
     rsv_queue.delete();
+    late_records = rec_queue;
     rec_queue.delete();
     if (rsv_req_valid)
       fail("bench: a reservation on an owned buffer waits across the reset");
@@ -1632,11 +1818,36 @@ module oau_tb;
     credits_withheld = 0;
     credit_burst_from = -1;
     wait_cycles(4);
-    if (first_rsv_accept != up_cycle || first_rec_accept != up_cycle || first_fill_accept != up_cycle)
-      fail($sformatf("first cycle out of reset %0d: reservation taken in %0d, record in %0d, fill response in %0d",
-                     up_cycle, first_rsv_accept, first_rec_accept, first_fill_accept));
+    if (first_rec_accept != up_cycle || first_fill_accept != up_cycle)
+      fail($sformatf("first cycle out of reset %0d: record taken in %0d, fill response in %0d",
+                     up_cycle, first_rec_accept, first_fill_accept));
+    if (first_rsv_accept != 0)
+      fail($sformatf("reservation taken in cycle %0d, after a core reset alone with CONTROL.reset_hold set",
+                     first_rsv_accept));
     if (scoreboard.stale_fill_count != 1 || scoreboard.drop_count != 1)
       fail("bench: stale fill or stale record not seen");
+
+    // While reservations are held, the records from before the reset come in,
+    // two of them with ticket numbers that the next reservations reuse; each
+    // is accepted and dropped, and the reservation waits.
+    refusals_before = hold_refusals;
+    rec_queue.push_back(make_record(8'd0, 10, '0, 24'h0C0C00));
+    rec_queue.push_back(make_record(8'd1, 32, '0, 24'h0C0C01));
+    foreach (late_records[i])
+      rec_queue.push_back(late_records[i]);
+    wait_records();
+    wait_cycles(60);
+    if (first_rsv_accept != 0 || hold_refusals - refusals_before < 60)
+      fail($sformatf("bench: reservation offered in %0d cycles of the hold, taken in cycle %0d",
+                     hold_refusals - refusals_before, first_rsv_accept));
+    if (scoreboard.drop_count != 3 + late_records.size())
+      fail($sformatf("bench: %0d records dropped in the hold, expected %0d", scoreboard.drop_count,
+                     3 + late_records.size()));
+    check_error_registers();
+    reopen_reservations();
+    if (first_rsv_accept <= reopen_sent_cycle || first_rsv_accept > reopen_answer_cycle)
+      fail($sformatf("reservation held through the hold taken in cycle %0d, the write of CONTROL.reset_hold sent in %0d and answered in %0d",
+                     first_rsv_accept, reopen_sent_cycle, reopen_answer_cycle));
     wait_responses();
     foreach (issued[i])
       rec_queue.push_back(good_record(issued[i].ticket, issued[i].size));
@@ -1652,9 +1863,11 @@ module oau_tb;
     ring_expect_error(STOP_TOP, RELEASE_STATUS, 1'b0);
     ring_expect_error(3'd2, SLICE_BIST_STATUS, 1'b0);
     ring_expect_error(STOP_INTAKE, DROP_COUNT, 1'b1);
+    ring_expect_error(STOP_INTAKE, CONTROL, 1'b1);
     ring_sync();
     release_core_reset(4);
     wait_core_up();
+    reopen_reservations();
 
     // a write-back offered on l2f_req when the reset comes is not sent after it
     auto_record = 1;
@@ -1674,6 +1887,9 @@ module oau_tb;
     rsv_enable = 1;
     l2f_ready_percent = 100;
     wait_cycles(100);
+    reopen_reservations();
+
+    three_resets_in_release(counters);
 
     // traffic again, credit starvation on the surviving count
     auto_record = 1;
@@ -1736,6 +1952,7 @@ module oau_tb;
     join
     wait_core_up();
     closures = closures_at_entry;
+    reopen_reservations();
     if (outcome == RING_LOST || outcome == RING_NOT_DONE) begin
       fail($sformatf("core reset at %0.2f ns into a ring write: frame lost", start_ns));
       runs_allowed_low = 0;
@@ -1912,6 +2129,14 @@ module oau_tb;
         read_only_sweep_point(STOP_INTAKE, STATUS, start);
       end
     end
+    // the reservation hold stays through further core resets and a ring reset
+    ring_check(STOP_INTAKE, CONTROL, 32'h2);
+    ring_sync();
+    ring_reset_pulse(20);
+    wait_ring_up();
+    ring_check(STOP_INTAKE, CONTROL, 32'h2);
+    ring_sync();
+    reopen_reservations();
     drop_stream = 1;
     wait_cycles(20);
     for (real start = 0.0; start < frame_ns + 8.0; start += 5.3) begin
@@ -2095,6 +2320,7 @@ module oau_tb;
     // a core reset clears every partition's result
     core_reset_pulse(20);
     check_bist_cleared();
+    reopen_reservations();
 
     // tickets reserved whose records come later, and a fill out at the start
     auto_record = 1;
@@ -2297,7 +2523,7 @@ module oau_tb;
       fail($sformatf("directed: model entries left over: %0d responses, %0d l2f, %0d ring, %0d lines",
                      directed_responses.size(), directed_requests.size(), directed_rdata.size(),
                      directed_lines.size()));
-    if (cases < 9 || checks < 10)
+    if (cases < 11 || checks < 13)
       fail($sformatf("directed: only %0d cases and %0d checks ran", cases, checks));
     directed = 0;
     end_checks();
@@ -2453,7 +2679,26 @@ module oau_tb;
     ring_frames.delete();
     check_release_registers();
 
-    // power-on in mid-traffic clears the credit count and the fill tag
+    // CONTROL.reset_hold: set by a core reset alone, left by a write with bit 1
+    // clear, cleared by a write with bit 1 set; a reservation waits meanwhile
+    begin
+      longint accepted_before;
+      core_reset_pulse(20);
+      accepted_before = rsv_accepted;
+      reserve(counter, 16);
+      ring_check(STOP_INTAKE, CONTROL, 32'h2);
+      ring_sync();
+      ring_write(STOP_INTAKE, CONTROL, 32'h0);
+      ring_check(STOP_INTAKE, CONTROL, 32'h2);
+      ring_sync();
+      if (rsv_accepted != accepted_before || !rsv_req_valid)
+        fail("reservation taken while CONTROL.reset_hold is set");
+      reopen_reservations();
+      drain();
+    end
+
+    // power-on in mid-traffic clears the credit count, the fill tag and the
+    // reservation hold that a core reset alone just set
     credits_withheld = 1;
     for (int i = 0; i < 40; i++)
       reserve(counter + 48'h40 * 48'(i % 3), 128);
@@ -2462,10 +2707,12 @@ module oau_tb;
       fail("bench: credits not used up before the power-on");
     rsv_queue.delete();
     rec_queue.delete();
+    core_reset_pulse(20);
     credits_withheld = 0;
     power_on();
     ring_check(STOP_TOP, RELEASE_STATUS, {4'(CREDITS), 28'h0});
     ring_check(STOP_TOP, LINE_COUNT, 32'h0);
+    ring_check(STOP_INTAKE, CONTROL, 32'h0);
     ring_sync();
     reserve(counter + 48'h100, 8);
     for (int i = 0; i < 60; i++)

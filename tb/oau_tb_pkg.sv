@@ -6,6 +6,8 @@ package oau_tb_pkg;
   localparam int TICKET_COUNT = 256;
   localparam int MAX_SIZE = 128;
   localparam int CREDITS = 8;
+  localparam int MERGE_LIMIT = 4;                        // tickets in one L2 line write
+  localparam int RELEASE_BOUND = 12;                     // last window write to the line on l2w
   localparam longint unsigned COUNT_MAX = 64'hFFFF_FFFF;
 
   // RECORD PATH
@@ -169,6 +171,7 @@ package oau_tb_pkg;
     int              bytes;
     longint unsigned first_sequence;
     longint unsigned last_sequence;
+    int              tickets;
     longint          write_cycle;          // latest window write among its tickets
     longint          earlier_write_cycle;  // latest window write of any earlier ticket
   } line_info_t;
@@ -320,6 +323,7 @@ package oau_tb_pkg;
                               logic poison);
       line_info_t info;
       bit expected_poison;
+      bit carried [longint unsigned];
       info = '{default: 0};
       expected_poison = 0;
       line_count = saturate(line_count);
@@ -353,11 +357,16 @@ package oau_tb_pkg;
           info.last_sequence = expected.serial;
         if (tickets[expected.serial].write_cycle > info.write_cycle)
           info.write_cycle = tickets[expected.serial].write_cycle;
+        carried[expected.serial] = 1;
         info.bytes++;
         total_bytes++;
       end
       if (info.bytes == 0)
         return info;
+      info.tickets = carried.num();
+      if (info.tickets > MERGE_LIMIT)
+        fail($sformatf("line %h carries bytes of %0d tickets, at most %0d allowed", line_address, info.tickets,
+                       MERGE_LIMIT));
       if (poison !== expected_poison)
         fail($sformatf("line %h poison %b, expected %b", line_address, poison, expected_poison));
       advance();

@@ -139,6 +139,17 @@ class Case:
         self.oau.core_reset()
         self.op(OP_CORE_RESET)
 
+    def reopen(self):
+        """Software's word that no old ticket or record is left after a core reset."""
+        self.ring_read(om.STOP_INTAKE, om.CONTROL)
+        self.ring_write(om.STOP_INTAKE, om.CONTROL, 2)
+        self.ring_read(om.STOP_INTAKE, om.CONTROL)
+
+    def line_count(self):
+        """Reads LINE_COUNT where the stimulus leaves the unit one way to split the lines."""
+        self.op(OP_RING_READ, stop=om.STOP_TOP, address=om.LINE_COUNT)
+        self.expect(EXP_RDATA, 0, field(self.oau.line_count, 32, 32))
+
     def read_errors(self):
         for address in (om.DROP_COUNT, om.DROP_TICKET, om.DROP_WAVE, om.MISMATCH_COUNT,
                         om.PARITY_COUNT, om.SIZE_COUNT, om.STALE_FILL_COUNT, om.STATUS):
@@ -370,6 +381,7 @@ def case_core_reset(builder):
     case.check()
     # the cached counter is lost, so the same offsets are handed out again
     case.core_reset()
+    case.reopen()
     tickets = [case.reserve(counter, 100) for _ in range(3)]
     case.sync()
     for ticket in tickets:
@@ -402,6 +414,53 @@ def case_merge(builder):
     case.check()
 
 
+def case_reissued_ticket(builder):
+    case = builder.case(20)
+    old_counter = 0x0000_A000_0000
+    new_counter = 0x0000_A000_0040
+    case.set_counter(old_counter, 0x00A000, 0x200)
+    case.set_counter(new_counter, 0x00A001, 0x300)
+    old_wave = 0x00AAAA
+    old_tickets = [case.reserve(old_counter, 64, wave=old_wave) for _ in range(2)]
+    case.sync()
+    case.good_record(old_tickets[1], 64)
+    case.sync()
+    # the wave still holds ticket 0 and its record when the core alone is reset
+    case.core_reset()
+    case.record(old_tickets[0], case.lanes_for(16), wave=old_wave)
+    case.sync()
+    case.read_errors()
+    case.reopen()
+    # the reissued ticket 0 takes the new wave's record
+    ticket = case.reserve(new_counter, 64, wave=0x00BBBB)
+    case.sync()
+    case.good_record(ticket, 64)
+    case.drain()
+    case.read_errors()
+    case.flush()
+    case.check()
+
+
+def case_merge_limit(builder):
+    case = builder.case(21)
+    counter = 0x0000_B000_0000
+    case.set_counter(counter, 0x00B000, 5 * om.LINE_BYTES)
+    tickets = [case.reserve(counter, 4) for _ in range(32)]
+    case.sync()
+    case.ring_write(om.STOP_TOP, om.LINE_COUNT, 0)
+    # every ticket of the line is complete before the first, so each line
+    # takes exactly MERGE_LIMIT tickets
+    for ticket in tickets[1:]:
+        case.good_record(ticket, 4)
+    case.sync()
+    case.good_record(tickets[0], 4)
+    case.drain()
+    case.line_count()
+    case.read_errors()
+    case.flush()
+    case.check()
+
+
 def main():
     builder = Builder()
     case_sizes(builder)
@@ -413,6 +472,8 @@ def main():
     case_wrap(builder)
     case_core_reset(builder)
     case_merge(builder)
+    case_reissued_ticket(builder)
+    case_merge_limit(builder)
     builder.write(HERE)
     print("%d operations, %d expected entries in %d cases"
           % (len(builder.ops), len(builder.expects), builder.cases))

@@ -1116,7 +1116,19 @@ module tb_oau_intake;
       completed[t] = 1'b0;
       described[t] = 1'b0;
     end
-    wait_cycles(60);
+    // reservations stay held until software writes CONTROL.reset_hold
+    for (int i = 0; i < 60; i++) begin
+      @(negedge clk);
+      if (rsv_req_ready) begin
+        fail("rsv_req_ready high while CONTROL.reset_hold is set");
+      end
+    end
+    read_register(8'h01, 32'h0000_0002, "CONTROL");
+    ring_access(1'b1, 8'h01, 32'h0000_0002, read_value, read_error);
+    if (read_error) begin
+      fail("write of CONTROL.reset_hold answered with error");
+    end
+    read_register(8'h01, 32'h0000_0000, "CONTROL");
     fill_latency_min = 4;
     fill_latency_max = 12;
     for (int i = 0; i < 20; i++) begin
