@@ -96,12 +96,12 @@ Reviewers who had no part in the plan were given only the requirements and the p
      - Each core reset in mid-release could lose the credits of lines committed but not yet sent, if the surviving credit count were charged at commit; after a few resets no credit would be left until power-on.
      - serious
      - The link's credit count is charged only when a line leaves on ``l2w``, and the release sequencer's own count of uncommitted credits is reloaded from it while the core is in reset. Held in the RTL before the case was raised.
-     - test=core_reset (credits returning across one reset); a run with three resets in a row during release is open
+     - test=core_reset (credits returning across one reset, then three core resets in a row during release with credits returning from inside each reset to after its end; L2 never receives more lines than it granted, every byte reaches L2 exactly once afterwards, and exactly 8 lines leave with credits withheld)
    * - DR-18
      - After a core reset alone, ticket numbers restart while the shaders keep running, so a record from before the reset is taken for the reservation that reuses its ticket number, and that reservation's own record is dropped as a duplicate.
      - serious
      - A core reset alone sets ``CONTROL.reset_hold`` of the intake, which keeps ``rsv_req_ready`` low while records are still accepted and dropped, until software writes the bit to confirm that no wave holds an old ticket or record. Power-on (the ring reset asserted in any cycle of the core reset) clears it.
-     - open (a late record from before a core reset after a reservation has reused its number)
+     - test=core_reset (records from before the reset, two with the reissued ticket numbers, taken and dropped while ``rsv_req_ready`` is low; the reissued tickets take their own records), test=ring_reset and test=registers (the hold kept through further core resets, a ring reset and a write with bit 1 clear; power-on clears it), directed case ``case_reissued_ticket``
    * - DR-19
      - A flush left counters valid, so a buffer that came back to a unit after another unit had advanced it reused old offsets, and nothing said when a flush was complete.
      - serious
@@ -111,4 +111,4 @@ Reviewers who had no part in the plan were given only the requirements and the p
      - Tickets of a few bytes each that fall in one L2 line merge one after the other; when the first record arrives last, its data waits in the accumulator while the slices read one ticket a cycle, about 39 cycles against the 12-cycle bound.
      - moderate
      - A line takes at most 4 tickets (12 - 9 measured cycles of chain leave 3 more commits). The fourth closes it with its byte enables, and a fifth ticket in the same L2 line starts a further write with its own credit. The RTL assertion on the bound follows every ticket in the open line; before the fix it checked only the ticket right after the completed one and would not have fired.
-     - open (32 tickets of 4 bytes in one line, record 0 last)
+     - test=records (32 tickets of 4 bytes in one line, record 0 last: 8 line writes, the first 11 cycles after ticket 0's window write against 12; at most 4 tickets a line in every run), directed case ``case_merge_limit``, assertion on the bound in the RTL (all runs, with Verilator's assertions on)

@@ -20,7 +20,8 @@ Every run checks, whatever it is for:
 - responses come in request order with the expected offset, ticket and wave id, and a hit accepted behind no miss is answered within 5 cycles;
 - every ``l2f`` request matches the cache reference: the write-back of the least recently used counter before the read that replaces it, the tags counting up by one (a core reset may skip one), at most one read out, and a flush writing back each valid counter once in any order;
 - valids on ``rsv_rsp`` and ``l2f_req`` are held with their data until the transfer;
-- no port is active from the second rising edge after a reset falls until the domain is out of reset, the three readies rise together in its first cycle, and it comes within 8 cycles;
+- no port is active from the second rising edge after a reset falls until the domain is out of reset, and the first cycle out comes within 8 cycles. After power-on the three readies rise together in it. After a core reset alone ``rec_ready`` and ``l2f_rsp_ready`` rise in it, and ``rsv_req_ready`` stays low until the ring master's write of ``CONTROL.reset_hold`` is sent;
+- a line carries the bytes of at most 4 tickets;
 - every ring frame comes back whole, with its header unchanged apart from ``done`` and ``error``, and with its data unchanged on a write or an error;
 - at the end, after the unit has drained, ``RELEASE_STATUS`` shows head and tail equal to the tickets handed out and all 8 credits, ``LINE_COUNT`` the lines seen, and the intake's error registers the counts of the scoreboard.
 
@@ -45,26 +46,30 @@ Each run is selected by ``+test=NAME``. ``ring_clk`` runs at 4.0 ns with a phase
      - Chained hits on one counter, zero and oversize sizes (``SIZE_COUNT``), offsets over all 32 bits, 48 counters so that misses evict, with random backpressure on ``rsv_rsp`` and ``l2f_req``, the port closed at 256 tickets in flight, flushes over the ring followed by misses on flushed counters, ``STATUS`` read while L2 holds a fill's answer and while a flush's write-backs wait on ``l2f_req``, and every ordered pair of cache entries made oldest and second oldest before a miss (992 evictions, each victim checked).
      - Counter cache, fill port, DR-03
    * - ``records``
-     - Records in a random order on three counters, two counters interleaved with every ticket two unshared lines, small tickets sharing lines with records in and out of order, and L2 withholding credits and then returning them with gaps.
-     - DR-01, DR-02, DR-07
+     - Records in a random order on three counters, two counters interleaved with every ticket two unshared lines, small tickets sharing lines with records in and out of order, 32 tickets of 4 bytes in one L2 line with record 0 last (exactly 8 line writes, and the first within 12 cycles of ticket 0's window write), and L2 withholding credits and then returning them with gaps.
+     - DR-01, DR-02, DR-07, DR-20
    * - ``bad_records``
      - Lane masks shorter and longer than the size, empty masks, parity errors on masked, unmasked and beyond-size lanes, a duplicate, an unallocated and an already released ticket, a parity error on each lane in turn, lane masks at the corners of the compaction network (the upper lanes from each lane on, and each lane alone, against 128 reserved bytes); the error registers, clearing ``DROP_TICKET.valid`` and the counters, release afterwards, and then a record for every ticket number with nothing in flight, all dropped.
      - DR-05, DR-16
    * - ``core_reset``
-     - Core reset alone with traffic running, a fill read out whose response L2 gives after the reset (dropped, ``STALE_FILL_COUNT``), lines holding credits that come back during the reset, a transfer held at every input and a credit in the first cycle out of reset, ring accesses during the reset (error) and right after it, a write-back held on ``l2f_req`` by L2 across a second reset (never sent after it), then credits withheld against the surviving count.
-     - DR-05, DR-06, DR-07, DR-08
+     - Core reset alone with traffic running, a fill read out whose response L2 gives after the reset (dropped, ``STALE_FILL_COUNT``), lines holding credits that come back during the reset, a transfer held at every input and a credit in the first cycle out of reset: the record and the fill response are taken in that cycle, the reservation is refused. While ``CONTROL.reset_hold`` reads 1 the records from before the reset come in, two with the ticket numbers that the next reservations reuse, and are all dropped; the held reservation is taken after the write of ``CONTROL.reset_hold`` is sent and before its frame is back, and the reissued tickets take their own records. Ring accesses during the reset (error, also a write of ``CONTROL.reset_hold`` that leaves it set) and right after it, a write-back held on ``l2f_req`` by L2 across a second reset (never sent after it), three more core resets in a row during release with L2 returning credits five cycles apart from inside each reset to after its end, and a record and a reservation offered in each first cycle out, then credits withheld against the surviving count (exactly 8 lines sent).
+     - DR-05, DR-06, DR-07, DR-08, DR-17, DR-18
    * - ``ring_reset``
-     - Ring reset alone in mid-traffic (records keep flowing), then each reset alone swept across a ring write: a core reset from before the frame to after its answer over a write that starts BIST (a start answered with error never runs, and none runs twice), a ring reset over a write that clears ``DROP_TICKET.valid`` while unallocated records arrive every cycle (the capture shows when it was last cleared), and a core reset swept in steps of 1.3 ns across a write to a read-only register of slice 3 and in steps of 1.9 ns across one of the intake, always answered with error. A ring access follows each reset in its first cycle out.
+     - Ring reset alone in mid-traffic (records keep flowing), then each reset alone swept across a ring write: a core reset from before the frame to after its answer over a write that starts BIST (a start answered with error never runs, and none runs twice), a ring reset over a write that clears ``DROP_TICKET.valid`` while unallocated records arrive every cycle (the capture shows when it was last cleared), and a core reset swept in steps of 1.3 ns across a write to a read-only register of slice 3 and in steps of 1.9 ns across one of the intake, always answered with error. A ring access follows each reset in its first cycle out. ``CONTROL.reset_hold`` is written after each core reset of the BIST sweep, and left set through the read-only sweeps and a ring reset that follows them, which keep it set.
      - DR-08
    * - ``bist``
-     - BIST from idle on all 66 macros, with every partition's ``BIST_STATUS`` read throughout (no done sooner than 20 x 128 cycles after ``rec_ready`` falls, the shortest march that the plan allows) and a core reset afterwards that clears every result, then with reserved tickets whose records come 300 cycles later and a fill out for 600 cycles, then started while a flush still has write-backs to send, and with the flush frame and the start frame in the ring together: ``rsv_req_ready`` falls first, records are taken until every ticket is released and no fill or write-back is outstanding, no transfer is taken until the ports reopen, every controller reports done without fail, traffic afterwards.
+     - BIST from idle on all 66 macros, with every partition's ``BIST_STATUS`` read throughout (no done sooner than 20 x 128 cycles after ``rec_ready`` falls, the shortest march that the plan allows) and a core reset afterwards that clears every result, then with reserved tickets whose records come 300 cycles later and a fill out for 600 cycles, then started while a flush still has write-backs to send, and with the flush frame and the start frame in the ring together: ``rsv_req_ready`` falls first, records are taken until every ticket is released and no fill or write-back is outstanding, no transfer is taken until the ports reopen, every controller reports done without fail, traffic afterwards (after the core reset, once ``CONTROL.reset_hold`` is written).
      - BIST, DR-09, DR-15
    * - ``directed``
-     - Nine cases from the reference model (sizes, compaction, out of order, parity, drops, eviction and flush, ticket wrap, core reset, merging): responses, ``l2f`` requests, register reads, the L2 byte image with its poison and the counter words are compared with the model's.
+     - Eleven cases from the reference model (sizes, compaction, out of order, parity, drops, eviction and flush, ticket wrap, core reset, merging, a record from before a core reset for a ticket number that is reissued after the hold, and 32 tickets of 4 bytes in one line with record 0 last): responses, ``l2f`` requests, register reads, the L2 byte image with its poison and the counter words are compared with the model's.
      - Reference model
    * - ``registers``
-     - Power-on values and IDs of all six stops, writes to read-only registers and accesses to unmapped addresses (error, no effect), frames to stops 6 and 7, two frames in the ring at once, a frame to each stop right behind one that passes it, counters clearing on a write, and a power-on in mid-traffic that clears the credit count and the fill tag.
+     - Power-on values and IDs of all six stops, writes to read-only registers and accesses to unmapped addresses (error, no effect), frames to stops 6 and 7, two frames in the ring at once, a frame to each stop right behind one that passes it, counters clearing on a write, ``CONTROL.reset_hold`` after a core reset alone (a write with bit 1 clear leaves it, one with bit 1 set clears it, and a reservation waits until then), and a power-on in mid-traffic, just after a core reset alone, that clears the credit count, the fill tag and the hold.
      - Register ring, power-on
+
+The checks of the reservation hold and of the merge limit were seen to fail on the RTL before those fixes, in a copy of the tree at commit da9dbd6 with the older intake or sequencer. Without the hold 5 of the 9 runs fail (``core_reset``, ``ring_reset``, ``bist``, ``directed``, ``registers``), each on ``rsv_req_ready`` high in the first cycle out of a core reset alone. Without the merge limit 5 runs fail on a line carrying more than 4 tickets, and with that check relaxed the ``records`` run fails on the chain of 32 small tickets, whose first line left 40 cycles after ticket 0's window write.
+
+Sign-off builds the testbench in Verilator without ``--assert``, so the RTL's own assertions (among them the release bound in the sequencer) are not checked there, and the repository has no make target for the testbench with them. We built the same RTL and testbench with ``--assert`` by hand at commit da9dbd6 and ran all nine runs with seed 1: every run ends on ``BENCH PASS`` with no assertion failure.
 
 Figures
 -------
@@ -102,6 +107,8 @@ Sign-off draws 30 mutants over every module of a level and 20 more in its contro
      - 29
      - 17
      - top-level bench
+
+After the reservation hold and the merge limit went in, ``signoff run LEVEL --only mutants -j 6`` at commit da9dbd6 gave 30 of 30 and 18 of 20 at the intake (the two control survivors named below), and 27 of 30 and 17 of 20 at the top, where 3 more control mutants were proved equivalent. The top's survivors are the fill controller's ``fill_req_valid`` without its reset, ``fill_idle`` without ``flush_busy`` (below), the top's idle stage stuck at one, a slice's column select stuck at one, the ``passed`` flag of ``SIZE_COUNT``, which only a count past 2\ :sup:`32` reaches, and the sequencer's ``lane_load`` without its reset, which a core reset of at least 16 cycles flushes through its ``load_2`` stage. The slice was not run again.
 
 Sign-off counts a level's extra bench only outside a release, so at a release the slice stands at 24 of 30 and misses its bar. The slice's surviving mutants cannot be seen at the top's ports with any legal stimulus, and we list them with the reason:
 
@@ -145,4 +152,4 @@ No line or branch is excluded. What is left is mostly the ring stop's arms for a
 Gate-level simulation, result
 -----------------------------
 
-``signoff run oau_slice --only gatesim -j 4`` on the slice's synthesized and routed netlists, with the working tree's RTL beside them, no longer fires an assertion. The runs ``workload``, ``reservations``, ``records`` and ``bad_records`` pass from every start on both netlists. Every run with a core reset alone fails because ``rsv_req_ready`` stays low in the first cycle out of reset: the RTL in the working tree then held reservations after a core reset until software writes ``CONTROL[1]``, which neither the interface specification nor this testbench has yet. The ``registers`` run failed on a ring flit seen before the ring reset had acted, which the testbench now ignores.
+``signoff run oau_slice --only gatesim -j 4`` on the slice's synthesized and routed netlists, with the working tree's RTL beside them, no longer fires an assertion. The runs ``workload``, ``reservations``, ``records`` and ``bad_records`` pass from every start on both netlists. Every run with a core reset alone failed then because ``rsv_req_ready`` stays low in the first cycle out of reset: the RTL in the working tree held reservations after a core reset until software writes ``CONTROL[1]``, which neither the interface specification nor the testbench had yet. Both have it now; gate-level simulation has not been run again since. The ``registers`` run failed on a ring flit seen before the ring reset had acted, which the testbench now ignores.

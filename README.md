@@ -37,7 +37,6 @@ The ordered append unit (OAU) lets a GPU wave reserve space in an append buffer 
 - The slice's BIST-mode setup (-66.6 ps), the slice's static IR drop (1.53%), gate simulation from a random start and the slice's and intake's mutant scores stand in `signoff/pending` with their causes.
 - The partitions' record, shader and east-bound budgets are now taken from the top's balanced clock tree (`constraints/`); the rest are still first estimates. RTL freeze is not declared and coverage is not run in CI.
 - Flat timing across both levels, the top's static IR drop and its GDS and views wait for the top to route.
-- Two faults from the second review of the plan are open in the design (review table, DR-18 and DR-20): an old record accepted for a reissued ticket after a core reset alone, and chains of small merged tickets that break the 12-cycle release bound.
 
 ## Layout of the repository
 
