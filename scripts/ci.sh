@@ -63,6 +63,7 @@ step "floorplan check fails on its bad cases" make -j1 check-floorplan-cases
 step "reset check fails on its fault" make -j1 xcheck-fault
 step "scan check fails on a cut chain" make -j1 scan-fault
 step "equivalence check fails on a swapped gate" make -j1 equiv-fault
+step "timing checks fail on their bad cases" make -j1 timing-cases
 
 echo
 for name in "${failures[@]}"; do

@@ -7,7 +7,7 @@ import pending
 from timing_session import CheckError, Lock, finish, flow_libraries, input_key, require, start, tcl_list
 
 HERE = os.path.dirname(os.path.abspath(__file__))
-ANNOTATION_SCRIPT = os.path.join(HERE, "annotation.tcl")
+COMMON_SCRIPT = os.path.join(HERE, "timing_common.tcl")
 SESSION_SCRIPT = os.path.join(HERE, "macro_slack.tcl")
 LEVELS = ["oau_slice", "oau_intake"]
 MACRO = "fakeregfile_128x64"
@@ -31,7 +31,7 @@ def session(args, level):
     }
     text = "".join(f"set {name} {value}\n" for name, value in settings.items())
     constraint_files = sorted(os.path.join(args.constraints, name) for name in os.listdir(args.constraints))
-    key = input_key(libraries + [netlist, spef] + constraint_files + [SESSION_SCRIPT, ANNOTATION_SCRIPT], text)
+    key = input_key(libraries + [netlist, spef] + constraint_files + [SESSION_SCRIPT, COMMON_SCRIPT], text)
     key_path = os.path.join(folder, "key")
     report_path = os.path.join(folder, "report.txt")
     if os.path.isfile(key_path) and open(key_path).read() == key and complete(report_path):
@@ -67,10 +67,13 @@ def read_report(path, level):
     pins = []
     macros = None
     annotation = None
+    unclocked = None
     for line in lines[1:-1]:
         words = line.split()
         if words[0] == "ANNOTATION" and len(words) == 3:
             annotation = (int(words[1]), int(words[2]))
+        elif words[0] == "UNCLOCKED" and len(words) == 3:
+            unclocked = (int(words[1]), words[2])
         elif words[0] == "MACROS" and len(words) == 2:
             macros = int(words[1])
         elif words[0] == "PIN" and len(words) == 4 and words[2] in ("input", "output"):
@@ -85,6 +88,10 @@ def read_report(path, level):
         raise CheckError(f"{path}: no {MACRO} in {level}")
     if annotation is None:
         raise CheckError(f"{path}: no parasitic annotation count")
+    if unclocked is None:
+        raise CheckError(f"{path}: no count of registers without a clock")
+    if unclocked[0]:
+        raise CheckError(f"{level}: no rising clock edge reaches {unclocked[0]} registers, such as {unclocked[1]}")
     if annotation != (0, 0):
         raise CheckError(f"{level}: {annotation[0]} drivers without parasitics and {annotation[1]} partly without")
     return macros, pins

@@ -1,5 +1,5 @@
 source $::env(TIMING_SETTINGS)
-source [file join [file dirname [info script]] annotation.tcl]
+source [file join [file dirname [info script]] timing_common.tcl]
 set report [open $report_file w]
 puts $report "SESSION $design"
 
@@ -17,6 +17,9 @@ puts $report "ANNOTATION [dict get $missing unannotated] [dict get $missing part
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+
+set unclocked [registers_without_clock]
+puts $report "UNCLOCKED [llength $unclocked] [expr {[llength $unclocked] ? [get_full_name [lindex $unclocked 0]] : "-"}]"
 
 # MACRO PINS
 # The worst setup slack through each data pin: at an input, of the paths

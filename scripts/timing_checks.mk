@@ -1,16 +1,31 @@
 # TIMING CHECKS
-# The SLVT share of every level and the slack of the functional register
-# file paths. Each check reads the layouts under build/
-# as they stand and rebuilds none of them; a missing file fails it.
+# Flat timing of the top with its partitions in every mode, the clock skew at
+# the registers of the top's port groups across both levels, the SLVT share
+# of every level and the slack of the functional register file paths. Each
+# check reads the layouts under build/ as they stand and rebuilds none of
+# them; a missing file fails it.
 TIMING_BUILD := build/timing
+TIMING_JOBS ?= 2
+TIMING_THREADS ?= 2
 TIMING_MACRO_THREADS ?= 4
+TIMING_TOP_STAGE ?= 6_final
 TIMING_CASES := $(TIMING_BUILD)/cases
+FLAT_TIMING := python3 scripts/flat_timing.py
 MACRO_SLACK := python3 scripts/macro_slack.py
 SLVT_SHARE := python3 scripts/slvt_share.py
 
-.PHONY: timing-checks timing-slvt timing-macro timing-cases timing-slvt-cases timing-macro-cases
+.PHONY: timing-checks timing-flat timing-skew timing-slvt timing-macro
+.PHONY: timing-cases timing-flat-cases timing-skew-cases timing-slvt-cases timing-macro-cases
 
-timing-checks: timing-slvt timing-macro
+timing-checks: timing-flat timing-skew timing-slvt timing-macro
+
+# Both read the same sessions, and run those that are missing or whose
+# inputs have changed.
+timing-flat:
+	$(FLAT_TIMING) slack --stage $(TIMING_TOP_STAGE) --out $(TIMING_BUILD)/flat --jobs $(TIMING_JOBS) --threads $(TIMING_THREADS)
+
+timing-skew:
+	$(FLAT_TIMING) skew --stage $(TIMING_TOP_STAGE) --out $(TIMING_BUILD)/flat --jobs $(TIMING_JOBS) --threads $(TIMING_THREADS)
 
 timing-slvt:
 	$(SLVT_SHARE)
@@ -35,11 +50,38 @@ define timing_case
 	echo "$(1): $(2) as expected"
 endef
 
-timing-cases: timing-slvt-cases timing-macro-cases
+timing-cases: timing-flat-cases timing-skew-cases timing-slvt-cases timing-macro-cases
 
 $(TIMING_CASES)/written: tests/cases/timing/make_timing_cases.py
 	python3 tests/cases/timing/make_timing_cases.py --out $(TIMING_CASES)
 	touch $@
+
+# $(1) check, $(2) case
+case_flat = $(FLAT_TIMING) $(1) --build $(TIMING_CASES)/$(2)/build --constraints $(TIMING_CASES)/$(2)/constraints \
+  --limits $(TIMING_CASES)/$(2)/limits.toml --pending $(TIMING_CASES)/$(2)/pending --out $(TIMING_CASES)/$(2)/out \
+  --modes func --corners slow --jobs 1 --threads 1
+
+# The listed case's report is then spoiled, with its inputs unchanged, so
+# that the check reads it again without a session: first with a line of no
+# known form, then without its slack line.
+FLAT_LISTED_REPORT := $(TIMING_CASES)/flat_listed/out/func_slow/report.txt
+timing-flat-cases: $(TIMING_CASES)/written
+	rm -rf $(TIMING_CASES)/flat_*/out
+	$(call timing_case,flat_negative,fail,$(call case_flat,slack,flat_negative))
+	$(call timing_case,flat_listed,pass,$(call case_flat,slack,flat_listed))
+	sed -i '2i NOTE a line of no known form' $(FLAT_LISTED_REPORT)
+	$(call timing_case,flat_unparsed,fail,$(call case_flat,slack,flat_listed))
+	sed -i '/^NOTE/d; /^SLACK/d' $(FLAT_LISTED_REPORT)
+	$(call timing_case,flat_no_slack,fail,$(call case_flat,slack,flat_listed))
+	$(call timing_case,flat_missing_spef,fail,$(call case_flat,slack,flat_missing_spef))
+	$(call timing_case,flat_bad_spef,fail,$(call case_flat,slack,flat_bad_spef))
+	$(call timing_case,flat_unclocked,fail,$(call case_flat,slack,flat_unclocked))
+	$(call timing_case,flat_clock_gate,pass,$(call case_flat,slack,flat_clock_gate))
+
+timing-skew-cases: $(TIMING_CASES)/written
+	rm -rf $(TIMING_CASES)/skew_*/out
+	$(call timing_case,skew_late,fail,$(call case_flat,skew,skew_late))
+	$(call timing_case,skew_no_port,fail,$(call case_flat,skew,skew_no_port))
 
 timing-slvt-cases: $(TIMING_CASES)/written
 	$(call timing_case,slvt_over,fail,$(SLVT_SHARE) --build $(TIMING_CASES)/slvt_over/build --pending $(TIMING_CASES)/slvt_over/pending oau_slice)

@@ -12,6 +12,7 @@ CELLS = {
     "BUFx2_ASAP7_75t_SL": {"A": "I", "Y": "O"},
     "BUFx4_ASAP7_75t_R": {"A": "I", "Y": "O"},
     "DFFHQNx1_ASAP7_75t_R": {"CLK": "I", "D": "I", "QN": "O"},
+    "ICGx1_ASAP7_75t_R": {"CLK": "I", "ENA": "I", "SE": "I", "GCLK": "O"},
     "fakeregfile_128x64": dict(
         [("rclk", "I"), ("wclk", "I"), ("wen_in", "I"), ("ren_in", "I")]
         + [(f"raddr_in[{bit}]", "I") for bit in range(7)] + [(f"waddr_in[{bit}]", "I") for bit in range(7)]
@@ -98,40 +99,53 @@ class Module:
 # the four slices' input flops through a chain of top-level buffers, and
 # each slice's release flop feeds a top flop, so that paths cross every
 # boundary both ways.
-def partition(name, data_in, data_out):
-    module = Module(name, [("clk", "I"), ("ring_clk", "I"), (data_in, "I"), (data_out, "O")])
+def partition(name, data_in, data_out, clock_gate=False):
+    ports = [("clk", "I"), ("ring_clk", "I"), (data_in, "I"), (data_out, "O")] + ([("test_mode", "I")] if clock_gate else [])
+    module = Module(name, ports)
     module.add("clock_buffer", "BUFx4_ASAP7_75t_R", {"A": "clk", "Y": "clock_leaf"})
     module.add("in_buffer", "BUFx2_ASAP7_75t_R", {"A": data_in, "Y": "in_d"})
-    module.add("u_port_q", "DFFHQNx1_ASAP7_75t_R", {"CLK": "clock_leaf", "D": "in_d", "QN": "port_qn"})
+    port_clock = "clock_leaf"
+    if clock_gate:
+        # The port flop behind a clock gate that test_mode opens.
+        module.add("u_clock_gate", "ICGx1_ASAP7_75t_R", {"CLK": "clock_leaf", "ENA": "active_qn", "SE": "test_mode", "GCLK": "gated_clock"})
+        port_clock = "gated_clock"
+    module.add("u_port_q", "DFFHQNx1_ASAP7_75t_R", {"CLK": port_clock, "D": "in_d", "QN": "port_qn"})
     module.add("out_buffer", "BUFx2_ASAP7_75t_R", {"A": "port_qn", "Y": data_out})
     module.add("u_bist_active_q", "DFFHQNx1_ASAP7_75t_R", {"CLK": "clock_leaf", "D": "active_qn", "QN": "active_qn"})
     return module
 
 
-def top(chain, slice0_clocked=True):
-    module = Module("oau", [("clk", "I"), ("ring_clk", "I"), ("rsv_in", "I"), ("l2w_out", "O")])
-    module.add("u_intake", "oau_intake", {"clk": "clk", "ring_clk": "ring_clk", "in_data": "rsv_in", "wr_data": "chain_0"})
+def top(chain, slice0_clocked=True, clock_gate=False, late_release=0):
+    ports = [("clk", "I"), ("ring_clk", "I"), ("rsv_in", "I"), ("l2w_out", "O")] + ([("test_mode", "I")] if clock_gate else [])
+    module = Module("oau", ports)
+    test = {"test_mode": "test_mode"} if clock_gate else {}
+    module.add("u_intake", "oau_intake", {"clk": "clk", "ring_clk": "ring_clk", "in_data": "rsv_in", "wr_data": "chain_0", **test})
     for index in range(chain):
         module.add(f"chain_buffer_{index}", "BUFx2_ASAP7_75t_R", {"A": f"chain_{index}", "Y": f"chain_{index + 1}"})
     for index in range(4):
-        pins = {"clk": "clk", "ring_clk": "ring_clk", "wr_data": f"chain_{chain}", "rel_data": f"release_{index}"}
+        pins = {"clk": "clk", "ring_clk": "ring_clk", "wr_data": f"chain_{chain}", "rel_data": f"release_{index}", **test}
         if index == 0 and not slice0_clocked:
             pins["clk"] = "stray_clock"
         module.add(f"u_slice{index}", "oau_slice", pins)
     if not slice0_clocked:
         # The first slice's clock pin taken from a data input, which carries no clock.
         module.add("stray_buffer", "BUFx2_ASAP7_75t_R", {"A": "rsv_in", "Y": "stray_clock"})
-    module.add("u_release_q", "DFFHQNx1_ASAP7_75t_R", {"CLK": "clk", "D": "release_0", "QN": "release_qn"})
+    # The L2 port's register may take its clock through a chain of buffers,
+    # which sets it late against the mean arrival.
+    for index in range(late_release):
+        module.add(f"late_buffer_{index}", "BUFx2_ASAP7_75t_R",
+                   {"A": "clk" if index == 0 else f"late_clock_{index}", "Y": f"late_clock_{index + 1}"})
+    release_clock = f"late_clock_{late_release}" if late_release else "clk"
+    module.add("u_release_q", "DFFHQNx1_ASAP7_75t_R", {"CLK": release_clock, "D": "release_0", "QN": "release_qn"})
     module.add("out_buffer", "BUFx2_ASAP7_75t_R", {"A": "release_qn", "Y": "l2w_out"})
     for index in range(1, 4):
         module.add(f"u_lane{index}_q", "DFFHQNx1_ASAP7_75t_R", {"CLK": "clk", "D": f"release_{index}", "QN": f"lane{index}_qn"})
     return module
 
 
-LEVELS = {"oau_slice": partition("oau_slice", "wr_data", "rel_data"),
-          "oau_intake": partition("oau_intake", "in_data", "wr_data")}
+LEVELS = {}
 
-FLAT_SDC = """create_clock -name clk -period 200 [get_ports clk]
+FLAT_SDC = """create_clock -name clk -period {period} [get_ports clk]
 create_clock -name ring_clk -period 1000 [get_ports ring_clk]
 set_clock_uncertainty -setup 22 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -140,7 +154,7 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set_input_delay {*}$core_clock 0 [get_ports rsv_in]
 set_output_delay {*}$core_clock 0 [get_ports l2w_out]
-"""
+{test_mode}"""
 
 
 def write(path, text):
@@ -149,15 +163,35 @@ def write(path, text):
         handle.write(text)
 
 
-def flat_case(folder, chain=8, slice0_clocked=True, top_spef=True, garbled=False, pending=""):
-    design = top(chain, slice0_clocked)
+# The limits of the case's top: one shader and one L2 port group, and a third
+# group where asked for.
+FLAT_LIMITS = """[[timing.clock]]
+name = "clk"
+period_ns = {period_ns}
+
+[[timing.port]]
+name = "rsv_*"
+
+[[timing.port]]
+name = "l2w_*"
+{extra_group}"""
+
+
+def flat_case(folder, chain=8, slice0_clocked=True, top_spef=True, garbled=False, pending="", clock_gate=False, period=200,
+              late_release=0, extra_group=""):
+    LEVELS["oau_slice"] = partition("oau_slice", "wr_data", "rel_data", clock_gate)
+    LEVELS["oau_intake"] = partition("oau_intake", "in_data", "wr_data", clock_gate)
+    design = top(chain, slice0_clocked, clock_gate, late_release)
+    group = f'\n[[timing.port]]\nname = "{extra_group}"\n' if extra_group else ""
+    write(f"{folder}/limits.toml", FLAT_LIMITS.replace("{period_ns}", str(period / 1000)).replace("{extra_group}", group))
     for level in ("oau_slice", "oau_intake"):
         write(f"{folder}/build/{level}/layout/6_final.v", LEVELS[level].verilog())
         write(f"{folder}/build/{level}/layout/6_final.spef", LEVELS[level].spef())
     write(f"{folder}/build/oau/layout/6_final.v", design.verilog())
     if top_spef:
         write(f"{folder}/build/oau/layout/6_final.spef", design.spef(garbled))
-    write(f"{folder}/constraints/oau_func.sdc", FLAT_SDC)
+    test_mode = "set_case_analysis 1 [get_ports test_mode]\n" if clock_gate else ""
+    write(f"{folder}/constraints/oau_func.sdc", FLAT_SDC.replace("{period}", str(period)).replace("{test_mode}", test_mode))
     shutil.copy(os.path.join(CONSTRAINTS, "memories.tcl"), f"{folder}/constraints/memories.tcl")
     write(f"{folder}/pending", pending)
 
@@ -212,7 +246,10 @@ def main():
     flat_case(f"{args.out}/flat_listed", pending="flat_timing  -565 ps on the case's short clock\n")
     flat_case(f"{args.out}/flat_missing_spef", top_spef=False)
     flat_case(f"{args.out}/flat_bad_spef", garbled=True)
-    flat_case(f"{args.out}/skew_unclocked", chain=1, slice0_clocked=False)
+    flat_case(f"{args.out}/flat_unclocked", slice0_clocked=False, period=1000)
+    flat_case(f"{args.out}/flat_clock_gate", clock_gate=True, period=1000)
+    flat_case(f"{args.out}/skew_late", period=1000, late_release=6)
+    flat_case(f"{args.out}/skew_no_port", period=1000, extra_group="ring_in_*")
     macro_case(f"{args.out}/macro_low")
     macro_case(f"{args.out}/macro_missing_spef", spef=False)
     slvt_case(f"{args.out}/slvt_over")

@@ -1,4 +1,6 @@
-# Drivers without parasitics, and with parasitics on part of their net only.
+# PARASITICS
+# Drivers without parasitics, and with parasitics on part of their net only
+# (the report lists the loads that lack them below each such driver).
 # A driver with no load needs none (the carry-out of a full adder whose
 # carry is not used, for instance), and the extraction writes no net for it,
 # so it is not counted.
@@ -20,6 +22,8 @@ proc missing_parasitics {} {
             if {[has_load $pin]} {
                 dict incr counts $kind
             }
+        } elseif {$kind eq "partial" && [regexp {^  \S+$} $line]} {
+            continue
         } elseif {[string trim $line] ne ""} {
             error "unread line in the annotation report: $line"
         }
@@ -41,5 +45,19 @@ proc has_load {pin} {
         }
     }
     $connected finish
+    return $found
+}
+
+# Register clock pins that no rising clock edge reaches, so that no path
+# into or out of their registers is timed.
+proc registers_without_clock {} {
+    sta::worst_slack_cmd max
+    set found {}
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+        set vertex [lindex [$pin vertices] 0]
+        if {![sta::is_clock $pin] || [sta::vertex_worst_arrival_path_rf $vertex rise max] eq "NULL"} {
+            lappend found $pin
+        }
+    }
     return $found
 }

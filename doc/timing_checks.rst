@@ -1,0 +1,131 @@
+Timing checks
+=============
+
+The unit is hardened in two levels. The partitions ``oau_slice`` (placed four times, as ``u_slice0`` to ``u_slice3``) and ``oau_intake`` (``u_intake``) are routed on their own, and the top ``oau`` places them and routes between them. The sign-off command times each level alone, and the top through the partitions' Liberty views. It therefore sees no path from the top into a partition's logic, and its port skew at the top counts only the top's own registers. We cover that with our own checks, together with the two timing targets of the specification that the command does not measure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 34 24
+
+   * - Check
+     - Target
+     - Limit
+     - Pending key
+   * - Flat timing across both levels
+     - ``make timing-flat``
+     - no negative setup slack at the slow corner and no negative hold slack at the fast one, in ``func``, ``bist`` and ``shift``
+     - ``flat_timing/MODE/CHECK``
+   * - Skew at the registers of the top's ports
+     - ``make timing-skew``
+     - 30 ps from the clock's mean arrival
+     - ``port_skew/MODE/CORNER/GROUP``
+   * - SLVT share
+     - ``make timing-slvt``
+     - 25% of the cells of each level
+     - ``slvt_share/LEVEL``
+   * - Register file paths
+     - ``make timing-macro``
+     - 30 ps of setup slack
+     - ``macro_slack/LEVEL``
+
+``make timing-checks`` runs all four, and ``make signoff`` runs them after the sign-off command. None of them rebuilds a layout. Each reads the files under ``build/`` as the layout targets left them, and fails where one is missing. A key in ``signoff/pending`` covers its own item and every item below it, so ``flat_timing`` alone covers every mode. A listed miss is printed with its entry and does not fail the check.
+
+Flat timing
+-----------
+
+The top's routed netlist (``build/oau/layout/6_final.v``) is linked with the routed netlists of both partitions (``build/oau_slice/layout/6_final.v`` for every slice and ``build/oau_intake/layout/6_final.v``). The top's ``6_final.spef`` is read first, and then each partition's ``6_final.spef`` with ``read_spef -path`` for each of its instances. The order matters. A net that crosses a partition's edge is one parasitic network in OpenSTA, owned by its top-level part, and the partitions' parts are added to it. A top SPEF read last starts those networks afresh and drops the partitions' wires.
+
+The constraints are the top's own, ``constraints/oau_MODE.sdc``, read after the parasitics with ``clock_tree_built`` set, so every clock is propagated and the port budgets count from the mean clock arrival. Three settings are added, because the top's SDC cannot name cells inside a partition or does not need them:
+
+- the register file's 10% derate, from ``constraints/memories.tcl``;
+- in ``func`` and ``bist``, the case analysis on each partition's BIST ``active`` register, with the values that the partition's SDC of the same mode sets (in ``shift`` it stays free);
+- a transition in place of the constant on every clock gate enable or test enable that the mode holds at 1. OpenSTA passes no rising edge through such a gate and would leave its registers untimed, while the gate is in fact open.
+
+We run one OpenSTA session for each mode and corner, with that corner's Liberty only: the flow's Vt list, SS at the slow corner and FF at the fast one, and the register file's typical view at both. ASAP7 has one set of extraction rules, so both corners read the same SPEF. The slow session judges setup and the fast one hold. Each session also writes the five worst paths through a partition pin to ``paths.setup`` or ``paths.hold``, and the check prints the worst of them.
+
+The check fails, besides on an unlisted negative slack, when:
+
+- a netlist, SPEF, SDC or the register file derates is missing;
+- a driver with a load has no parasitics, or has them on part of its net only;
+- a register has no clock edge, or a partition has no BIST ``active`` register in ``func`` or ``bist``;
+- no path is constrained, or none crosses a partition's edge;
+- the timer gives an error or a warning beyond those that the kit's Liberty files and the physical cells always give, or a session runs past an hour;
+- a report line has no known form, or a report lacks a section or its closing line.
+
+A session takes about N minutes on two threads, and ``make timing-flat`` runs two at a time (``TIMING_JOBS`` and ``TIMING_THREADS``). A session whose inputs (netlists, SPEF, Liberty, constraints and the check's scripts) are unchanged since its last complete run is not run again, so ``make timing-skew`` after ``make timing-flat`` reads the same reports. Reports and logs are in ``build/timing/flat/MODE_CORNER/``.
+
+Before the top is routed, ``TIMING_TOP_STAGE`` points the check at another stage of the top, for which ``STAGE.v`` and ``STAGE.spef`` must stand beside the others. A SPEF estimated from placement gives estimates only, never a result.
+
+Skew at the port registers
+--------------------------
+
+The specification's port budgets count from the mean clock arrival at the registers, and sign-off holds every register on a port path within 5% of the period or 30 ps of that mean (ASAP7). We take the tighter bound, which is 30 ps for both ``clk`` (740.7 ps) and ``ring_clk`` (4 ns). At the top the command counts only the top's own registers. When the top's port groups are read flat, some of their registers stand inside the partitions, behind the partition's own clock tree, and the mean is taken over the registers of both levels. That figure is what this check measures.
+
+The port groups and their modes come from the top's limits in ``signoff/oau.limits.toml`` (``rsv_*``, ``rec_*``, ``l2f_*``, ``l2w_*``, ``ring_in_*`` and ``ring_out_*`` in ``func`` and ``bist``). In the flat sessions of those modes, at both corners, we take every register at either level that an input of the group reaches and every register from which an output of the group is reached, through enabled arcs. A register's arrival lies midway between the early and late rising edge at its clock pin. The mean of each clock is taken over all its edge-triggered registers at both levels, register files aside, as ``at_mean_arrival`` takes it in the same session.
+
+``make timing-skew`` prints, for each mode, corner, group and clock, how many registers there are and how many stand inside a partition, the mean, and the earliest and latest arrival from it. A register farther than 30 ps from the mean fails the check. The check also fails when a group matches no port, when no register takes or drives a group, or when a register has no single clock.
+
+SLVT share
+----------
+
+The specification allows SLVT on at most 25% of the cells. ``make timing-slvt`` counts the standard cells of each level in its final netlist, or in its placed one where no final netlist exists, by the Vt suffix of their names. Tap, fill and decap cells, register files and partition instances are not counted. A statement it cannot parse, or a cell that is neither a standard cell, a register file nor a partition, fails the check.
+
+Register file paths
+-------------------
+
+Functional macro paths keep 30 ps of setup slack. ``make timing-macro`` times each partition alone on its routed netlist and SPEF with its own ``constraints/LEVEL_func.sdc``, at the slow corner, and reads the worst setup slack through every data pin of every ``fakeregfile_128x64``: at an input, of the paths that end there, and at an output, of the paths that leave the macro. The functional SDC holds the test multiplexers on their functional inputs, so BIST paths are not counted. Pins with no timed path (inputs tied to a constant) are counted and shown, and a level with no timed path into or out of its macros fails. So does a register without a clock edge and a driver without parasitics. The worst paths in and out are written to ``build/timing/macro/LEVEL/paths.in`` and ``paths.out``.
+
+Bad inputs
+----------
+
+``make timing-cases``, which CI runs, writes small designs under ``build/timing/cases`` (``tests/cases/timing/make_timing_cases.py``) and runs each check on them in ``func`` at the slow corner. The flat cases have the real instance names: the intake's flop feeds the four slices through top-level buffers, and the slices' flops feed top flops, with a SPEF for every level. Each case must end as listed and print every line of its ``expected.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Case
+     - Outcome
+     - Input
+   * - ``flat_negative``
+     - fail
+     - a 200 ps clock that the path from the intake to the slices misses
+   * - ``flat_listed``
+     - pass
+     - the same, with ``flat_timing`` in the case's pending list
+   * - ``flat_unparsed``
+     - fail
+     - the listed case's report with a line of no known form, inputs unchanged
+   * - ``flat_no_slack``
+     - fail
+     - the same report without its slack line
+   * - ``flat_missing_spef``
+     - fail
+     - no top SPEF
+   * - ``flat_bad_spef``
+     - fail
+     - a line of the top SPEF that is not SPEF
+   * - ``flat_unclocked``
+     - fail
+     - the first slice's clock pin fed from a data input
+   * - ``flat_clock_gate``
+     - pass
+     - every partition's port flop behind a clock gate whose enable and test enable are held at 1
+   * - ``skew_late``
+     - fail
+     - the L2 port's register clocked through six buffers
+   * - ``skew_no_port``
+     - fail
+     - a port group in the limits that matches no port
+   * - ``slvt_over``
+     - fail
+     - two SLVT buffers among four cells
+   * - ``slvt_unparsed``
+     - fail
+     - a statement that is no instance
+   * - ``macro_low``
+     - fail
+     - a register file's write data behind six buffers at 400 ps
+   * - ``macro_missing_spef``
+     - fail
+     - no SPEF for the slice
