@@ -52,7 +52,7 @@ The check fails, besides on an unlisted negative slack, when:
 - the timer gives an error or a warning beyond those that the kit's Liberty files and the physical cells always give, or a session runs past an hour;
 - a report line has no known form, or a report lacks a section or its closing line.
 
-A session takes about N minutes on two threads, and ``make timing-flat`` runs two at a time (``TIMING_JOBS`` and ``TIMING_THREADS``). A session whose inputs (netlists, SPEF, Liberty, constraints and the check's scripts) are unchanged since its last complete run is not run again, so ``make timing-skew`` after ``make timing-flat`` reads the same reports. Reports and logs are in ``build/timing/flat/MODE_CORNER/``.
+A session takes three to five minutes on two threads at full size, and ``make timing-flat`` runs two at a time (``TIMING_JOBS`` and ``TIMING_THREADS``). A session whose inputs (netlists, SPEF, Liberty, constraints and the check's scripts) are unchanged since its last complete run is not run again, so ``make timing-skew`` after ``make timing-flat`` reads the same reports. Reports and logs are in ``build/timing/flat/MODE_CORNER/``.
 
 Before the top is routed, ``TIMING_TOP_STAGE`` points the check at another stage of the top, for which ``STAGE.v`` and ``STAGE.spef`` must stand beside the others. A SPEF estimated from placement gives estimates only, never a result.
 
@@ -61,9 +61,9 @@ Skew at the port registers
 
 The specification's port budgets count from the mean clock arrival at the registers, and sign-off holds every register on a port path within 5% of the period or 30 ps of that mean (ASAP7). We take the tighter bound, which is 30 ps for both ``clk`` (740.7 ps) and ``ring_clk`` (4 ns). At the top the command counts only the top's own registers. When the top's port groups are read flat, some of their registers stand inside the partitions, behind the partition's own clock tree, and the mean is taken over the registers of both levels. That figure is what this check measures.
 
-The port groups and their modes come from the top's limits in ``signoff/oau.limits.toml`` (``rsv_*``, ``rec_*``, ``l2f_*``, ``l2w_*``, ``ring_in_*`` and ``ring_out_*`` in ``func`` and ``bist``). In the flat sessions of those modes, at both corners, we take every register at either level that an input of the group reaches and every register from which an output of the group is reached, through enabled arcs. A register's arrival lies midway between the early and late rising edge at its clock pin. The mean of each clock is taken over all its edge-triggered registers at both levels, register files aside, as ``at_mean_arrival`` takes it in the same session.
+The port groups and their modes come from the top's limits in ``signoff/oau.limits.toml`` (``rsv_*``, ``rec_*``, ``l2f_*``, ``l2w_*``, ``ring_in_*`` and ``ring_out_*`` in ``func`` and ``bist``). In the flat sessions of those modes, at both corners, we take every register at either level that an input of the group reaches and every register from which an output of the group is reached, through enabled arcs. A register's arrival lies midway between the early and late rising edge at its clock pin. The mean of each clock is taken over all its edge-triggered registers at both levels, register files aside, which is the mean that ``at_mean_arrival`` counts the port budgets from in the same session.
 
-``make timing-skew`` prints, for each mode, corner, group and clock, how many registers there are and how many stand inside a partition, the mean, and the earliest and latest arrival from it. A register farther than 30 ps from the mean fails the check. The check also fails when a group matches no port, when no register takes or drives a group, or when a register has no single clock.
+``make timing-skew`` prints, for each mode, corner, group and clock, how many registers there are and how many stand inside a partition, the mean, and the earliest and latest arrival from it. A register farther than 30 ps from the mean fails the check. The check also fails when a group matches no port or is missing from a report, when no register takes or drives a group, or when a register has no single clock. Every session must also pass the tests of the flat timing check above that make it a result (parasitics, clocks, BIST registers and the report's form).
 
 SLVT share
 ----------

@@ -61,8 +61,9 @@ def session(args, mode, corner, files, groups):
     libraries = flow_libraries(args.flow, corner)
     sdc = require(os.path.join(args.constraints, f"{TOP}_{mode}.sdc"), "SDC")
     memories = require(os.path.join(args.constraints, "memories.tcl"), "macro derates")
-    netlists = [files[level][0] for level in sorted(set(PARTITIONS.values()))] + [files[TOP][0]]
-    spefs = [files[TOP][1]] + [files[level][1] for level in PARTITIONS.values()]
+    levels = sorted(set(PARTITIONS.values()))
+    netlists = [files[level][0] for level in levels] + [files[TOP][0]]
+    spefs = [files[level][1] for level in levels] + [files[TOP][1]]
     folder = os.path.join(args.out, f"{mode}_{corner}")
     settings = {
         "mode": mode, "corner": corner, "top": TOP, "libs": tcl_list(libraries), "netlists": tcl_list(netlists),
@@ -195,13 +196,16 @@ def judge_slack(reports):
     return misses
 
 
-def judge_skew(reports, periods):
+def judge_skew(reports, groups, periods):
     print(f"{'mode':<6} {'corner':<6} {'group':<11} {'clock':<9} {'registers':>9} {'inside':>6} {'mean':>7} "
           f"{'earliest':>9} {'latest':>7} {'limit':>6}  (ps; earliest and latest from the mean)  farthest register")
     misses = []
     for (mode, corner), report in reports.items():
-        for group, (inputs, outputs) in report["groups"].items():
+        for group in groups[mode]:
             where = f"{mode} {corner} {group}"
+            if group not in report["groups"]:
+                raise CheckError(f"{where}: no such group in the report")
+            inputs, outputs = report["groups"][group]
             if not inputs + outputs:
                 raise CheckError(f"{where}: no port matches the group")
             registers = [entry for entry in report["registers"] if entry[0] == group]
@@ -256,7 +260,7 @@ def main():
             reports = {(mode, corner): read_report(os.path.join(args.out, f"{mode}_{corner}"), mode, corner)
                        for mode, corner in sessions}
         print(f"\nFlat timing of {TOP} at {args.stage} with the partitions at 6_final, every level with its SPEF")
-        misses = judge_slack(reports) if args.check == "slack" else judge_skew(reports, periods)
+        misses = judge_slack(reports) if args.check == "slack" else judge_skew(reports, groups, periods)
     except (CheckError, pending.PendingError, OSError, KeyError, tomllib.TOMLDecodeError) as error:
         print(f"{name}: FAIL, cannot run: {error}")
         return 1
