@@ -35,13 +35,13 @@ Flat timing
 
 The top's routed netlist (``build/oau/layout/6_final.v``) is linked with the routed netlists of both partitions (``build/oau_slice/layout/6_final.v`` for every slice and ``build/oau_intake/layout/6_final.v``). The top's ``6_final.spef`` is read first, and then each partition's ``6_final.spef`` with ``read_spef -path`` for each of its instances. The order matters. A net that crosses a partition's edge is one parasitic network in OpenSTA, owned by its top-level part, and the partitions' parts are added to it. A top SPEF read last starts those networks afresh and drops the partitions' wires.
 
-The constraints are the top's own, ``constraints/oau_MODE.sdc``, read after the parasitics with ``clock_tree_built`` set, so every clock is propagated and the port budgets count from the mean clock arrival. Three settings are added, because the top's SDC cannot name cells inside a partition or does not need them:
+The constraints are the top's own, ``constraints/oau_MODE.sdc``, read after the parasitics with ``clock_tree_built`` set, so every clock is propagated and the port budgets count from the mean clock arrival. We add three settings that the top's SDC does not make:
 
 - the register file's 10% derate, from ``constraints/memories.tcl``;
 - in ``func`` and ``bist``, the case analysis on each partition's BIST ``active`` register, with the values that the partition's SDC of the same mode sets (in ``shift`` it stays free);
 - a transition in place of the constant on every clock gate enable or test enable that the mode holds at 1. OpenSTA passes no rising edge through such a gate and would leave its registers untimed, while the gate is in fact open.
 
-We run one OpenSTA session for each mode and corner, with that corner's Liberty only: the flow's Vt list, SS at the slow corner and FF at the fast one, and the register file's typical view at both. ASAP7 has one set of extraction rules, so both corners read the same SPEF. The slow session judges setup and the fast one hold. Each session also writes the five worst paths through a partition pin to ``paths.setup`` or ``paths.hold``, and the check prints the worst of them.
+We run one OpenSTA session for each mode and corner, with that corner's Liberty only: the flow's Vt list, SS at the slow corner and FF at the fast one, and the register file's typical view at both. ASAP7 has one set of extraction rules, so both corners read the same SPEF. The slow session judges setup and the fast one hold. Hold at the slow corner and setup at the fast one are not judged. Each session also writes the five worst paths, and the five worst through a partition pin, to ``paths.setup`` or ``paths.hold``, and the check prints the worst of those across a partition's edge.
 
 The check fails, besides on an unlisted negative slack, when:
 
@@ -54,7 +54,7 @@ The check fails, besides on an unlisted negative slack, when:
 
 A session takes three to five minutes on two threads at full size, and ``make timing-flat`` runs two at a time (``TIMING_JOBS`` and ``TIMING_THREADS``). A session whose inputs (netlists, SPEF, Liberty, constraints and the check's scripts) are unchanged since its last complete run is not run again, so ``make timing-skew`` after ``make timing-flat`` reads the same reports. Reports and logs are in ``build/timing/flat/MODE_CORNER/``.
 
-Before the top is routed, ``TIMING_TOP_STAGE`` points the check at another stage of the top, for which ``STAGE.v`` and ``STAGE.spef`` must stand beside the others. A SPEF estimated from placement gives estimates only, never a result.
+Before the top is routed, ``TIMING_TOP_STAGE`` points the check at another stage of the top, for which ``STAGE.v`` and ``STAGE.spef`` must stand beside the others. OpenROAD writes both from the stage's DEF (``write_verilog``, and ``estimate_parasitics -spef_file`` or ``extract_parasitics`` with ``write_spef``). Such a run gives estimates, never a result.
 
 Skew at the port registers
 --------------------------

@@ -74,8 +74,10 @@ set paths [find_timing_paths -path_delay $side -through $boundary -group_path_co
 foreach path $paths {
     puts $report "CROSSING [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]"
 }
-report_checks -path_delay $side -through $boundary -group_path_count 5 -endpoint_path_count 1 \
+report_checks -path_delay $side -group_path_count 5 -endpoint_path_count 1 \
     -sort_by_slack -format full_clock_expanded -digits 1 > $paths_file
+report_checks -path_delay $side -through $boundary -group_path_count 5 -endpoint_path_count 1 \
+    -sort_by_slack -format full_clock_expanded -digits 1 >> $paths_file
 
 # CLOCK ARRIVAL AT THE REGISTERS
 # Midway between the early and the late rising edge at each register's clock
