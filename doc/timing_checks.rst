@@ -39,7 +39,7 @@ The constraints are the top's own, ``constraints/oau_MODE.sdc``, read after the 
 
 - the register file's 10% derate, from ``constraints/memories.tcl``;
 - in ``func`` and ``bist``, the case analysis on each partition's BIST ``active`` register, with the values that the partition's SDC of the same mode sets (in ``shift`` it stays free);
-- a transition in place of the constant on every clock gate enable or test enable that the mode holds at 1. OpenSTA passes no rising edge through such a gate and would leave its registers untimed, while the gate is in fact open.
+- a transition in place of the constant on every clock gate enable or test enable that the mode holds at 1. OpenSTA passes no rising edge through such a gate and would leave its registers untimed, while the gate is in fact open. Only ``shift`` holds such pins, the test enables of the clock gates in the intake and in every slice. Note that the SDC takes its mean clock arrival before this step, so in ``shift`` the scan ports' budgets count from the mean of the registers outside those gates.
 
 We run one OpenSTA session for each mode and corner, with that corner's Liberty only: the flow's Vt list, SS at the slow corner and FF at the fast one, and the register file's typical view at both. ASAP7 has one set of extraction rules, so both corners read the same SPEF. The slow session judges setup and the fast one hold. Hold at the slow corner and setup at the fast one are not judged. Each session also writes the five worst paths, and the five worst through a partition pin, to ``paths.setup`` or ``paths.hold``, and the check prints the worst of those across a partition's edge.
 
