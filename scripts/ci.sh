@@ -22,7 +22,7 @@ step() {
 }
 
 levels="oau_slice oau_intake oau"
-checks=${CI_SIGNOFF_CHECKS:-lock,design,bench,mutants}
+checks=${CI_SIGNOFF_CHECKS:-lock,design,bench,mutants,coverage}
 
 # SOURCES AND BENCH
 for level in $levels; do

@@ -148,10 +148,3 @@ reason = "the frame's header and data are held in the ring domain from before th
 scheme = "qualified"
 from = ["u_ring_stop.core_error", "u_ring_stop.core_rdata"]
 reason = "the core side's answer is held from before the acknowledge rises until the request falls, and the ring side samples it only on the synchronized acknowledge"
-
-[[crossing]]
-scheme = "other"
-modes = ["func", "bist"]
-from = ["*"]
-to = ["scan_out"]
-reason = "scan outputs carry chain data only while scan_en is high in shift mode, where both clocks shift on one period"
