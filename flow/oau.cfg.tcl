@@ -19,13 +19,15 @@ set top_margin 0.54                      ;# core inset, two rows
 # REGIONS
 # The top's logic stays in the east strip, the west column and the channels.
 # The release sequencer, find-first, bitmap, descriptor queue and L2 port
-# stand together in the east strip with the register stages that bring the
-# intake's tail and completions, because the logic behind these stages is
-# deep; the east port gate and the top's own reset register stand with them.
-# Each slice's release lanes stand beside that slice. The fill register
-# slices and the stages whose far ends are shallow (descriptors in, head and
-# descriptor credits out) take the channels that the intake's east-bound
-# ports face. The ring stop, the BIST sequencer, the registers and the reset
+# stand together in the east strip with the register stage that brings the
+# intake's completions, because the logic behind it is deep; the east port
+# gate and the top's own reset register stand with them. Each slice's
+# release lanes stand beside that slice. The fill register slices and the
+# stages of the descriptors, the head, the descriptor credits and the tail
+# take the channels that the intake's east-bound ports face. The tail stage
+# stood in the east strip, 230 um from the intake's pins, and missed by
+# 90 ps there; in the channel its path to the find-first takes the wire.
+# The ring stop, the BIST sequencer, the registers and the reset
 # synchronizers stand in the west column south of the intake, by the ring
 # and reset pins. Every partition's reset and BIST start registers stand
 # beside its own control pins, because its budgets give them under 200 ps,
@@ -33,10 +35,10 @@ set top_margin 0.54                      ;# core inset, two rows
 # other gates are left to the placer.
 set lane_pattern {^u_lane(\d)\.}
 set release_density 0.55                 ;# leaves room for repair buffers and the tree
-set east_strip_logic {^u_release\. ^u_cmp_stage\. ^u_tail_stage\.}
+set east_strip_logic {^u_release\. ^u_cmp_stage\.}
 set east_registers {{^u_reset_tree\.core_gate_n\[1\]} {^u_reset_tree\.core_reset_n\[0\]}}
 set channel_logic {
-    0 {{^u_fill_req_west\. ^u_head_stage\. ^u_desc_credit_stage\.} {^u_fill_req_east\.}}
+    0 {{^u_fill_req_west\. ^u_head_stage\. ^u_desc_credit_stage\. ^u_tail_stage\.} {^u_fill_req_east\.}}
     2 {{^u_fill_rsp_west\. ^u_desc_stage\.} {^u_fill_rsp_east\.}}
 }
 set fill_east_reach 6.0                  ;# the east fill slices' box beyond their channel

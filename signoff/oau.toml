@@ -109,8 +109,25 @@ from = ["u_ring_stop.core_error", "u_ring_stop.core_rdata"]
 reason = "the core side's answer is held from before the acknowledge rises until the request falls, and the ring side samples it only on the synchronized acknowledge"
 
 [[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_tree.u_core_sync.stage", "u_reset_tree.u_core_ring_sync.stage"]
+reason = "the core reset is asserted asynchronously into its synchronizers, one on each clock, and released through them"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_reset_tree.u_ring_sync.stage", "u_reset_tree.u_ring_core_sync.stage"]
+reason = "the ring reset is asserted asynchronously into its synchronizers, one on each clock, and released through them"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_reset_tree.core_pipe", "u_reset_tree.core_ring_pipe", "u_reset_tree.ring_pipe", "u_reset_tree.ring_core_pipe"]
+reason = "only through each synchronizer's test-mode bypass multiplexer, which test_mode holds on the synchronized reset in func and bist; in scan test the reset pins drive the design directly"
+
+[[crossing]]
 scheme = "other"
 modes = ["func", "bist"]
-from = ["*"]
-to = ["scan_out"]
-reason = "scan outputs carry chain data only while scan_en is high in shift mode, where both clocks shift on one period"
+from = ["scan_in"]
+reason = "scan inputs reach only the unselected inputs of the partitions' scan multiplexers while scan_en is held at 0, and are false paths outside shift"
