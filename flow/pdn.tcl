@@ -35,7 +35,9 @@ if {$design ne "oau"} {
     # Rails on M1 and M2 under the top's own cells, straps on M7, M8 and M9
     # over everything. M7 lands on the partitions' M6 pins, and stops at the
     # core's edge, clear of the M7 signal pins on the south edge. The via pitches
-    # keep the cuts of V6 and V8 at the deck's spacing, and straps of 1.6 um
+    # keep the cuts of V6 and V8 at the deck's spacing (the stacks from the
+    # rails to M7 too: with the default pitch sign-off read 26,002 V6
+    # spacing faults in them), and straps of 1.6 um
     # along the whole die need 1.0 um to their neighbours on M8 and M9.
     #
     # A strap's via stack down to the rails fills M3 to M6 beside it, and
@@ -82,7 +84,7 @@ if {$design ne "oau"} {
     add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch $strap_pitch_m8 -offset 2.0 -extend_to_boundary
     add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $strap_pitch_m9 -offset 2.0 -extend_to_boundary
     add_pdn_connect -grid core -layers {M1 M2}
-    add_pdn_connect -grid core -layers {M2 M7}
+    add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078}
     add_pdn_connect -grid core -layers {M7 M8}
     add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
