@@ -1,0 +1,103 @@
+Top level to GDS
+================
+
+The top had stopped at its clock tree: a clean build of the last landing
+read -612.2 ps setup and -55.6 ns TNS there (run cts-4), and its global
+route had overflowed after timing repair. Six causes were found by reading
+the failing paths, the placement and the router's reports, and the top now
+routes with no router violation, passes sign-off's rule check and LVS, and
+misses setup by tens of ps. Every figure below is the flow's own report
+(slow corner for setup, fast for hold, extracted after routing) unless it
+says sign-off.
+
+.. image:: oau_route.png
+   :width: 70%
+
+Causes and fixes
+----------------
+
+West port gate fence. The gate register of the three shader handshake
+pins had one region box over the span of those pins, 52 to 156 um up the
+west margin. Regions are fences, so every other cell was barred from that
+margin, and the shader ports' repair buffers were legalized up to 200 um
+away (``rec_ready`` ran through 30 buffers, 650 ps). The region now has a
+box beside each pin, and the gate that drives each pin joins it. The top's
+worst slack at the clock tree went from -612 to -96 ps.
+
+Slew repair on the global routes. After the first global route (-38.5 ps,
+no overflow) the slew and load repair added about 3,000 buffers on wires
+over the partitions, where they can only stand in the channels. The worst
+slack fell to -537 ps and the channel under the third slice overflowed.
+The top now repairs slew and load after its clock tree only
+(``late_repair_design`` in the top's settings); the global route stage and
+the ECO repair timing alone. In the ECO the same repair had left 806 router
+violations.
+
+Scan enable tree. With 16 loads a buffer at every level, the upper levels
+of the top's scan enable tree drove branches across the die and read up to
+620 ps of slew against 320 ps. Above the leaves the tree now uses BUFx12f
+with six loads, and only the leaves are kept from the repairs, which add
+repeaters on the upper levels' long wires.
+
+Power straps at the slices' edge. The first detailed route left 1,596
+violations, all within 0.2 um of the slices' west edge, where a VSS strap
+on M7 stood 0.4 um from the edge and its via stack to the rails filled M3
+to M6 beside the slices' record pins. The M7 offset is now chosen by the
+floorplan for the widest clearance between the strap pairs and the
+partitions' east and west edges (1.88 um), with a pair in the west margin.
+The route then ends with no violation.
+
+Tail register stage. The stage that takes the intake's tail stood in the
+east strip, 230 um from the intake's pins, through channel 0, which is a
+fenced region. Its repeaters were placed on the straight line over the
+slices and legalized into the free rows above and below them in turns
+(-90 ps). The stage now stands in channel 0 with the head stage, and its
+path on to the find-first takes the wire.
+
+Grid vias. Sign-off's rule check read 26,002 V6 spacing faults in the via
+stacks from the rails to the M7 straps, which had the default cut pitch.
+They now take the partitions' pitch (0.078 um), and the rule check passes.
+
+Results
+-------
+
+==========  ========  ==========================================  ===========  ===========  =========  ==========
+Run         Commit    Change                                      Setup (ps)   TNS (ns)     Hold (ps)  Router
+==========  ========  ==========================================  ===========  ===========  =========  ==========
+cts-4       6a56a33   clean build of the last landing, at CTS     -612.2       -55.6        +6.6       not routed
+route-4     7304c63   the fixes above but the tail stage          -90.4        -2.28        +11.2      0
+route-5     fd0b413   intake and sequencer RTL of DR-18, DR-20    -118.3       -3.14        +6.1       0
+route-6     438c57f   tail stage in channel 0, grid vias          -48.7        -0.30        +10.6      0
+==========  ========  ==========================================  ===========  ===========  =========  ==========
+
+Sign-off on route-5 (the whole run of the top) read setup -127.2 ps on
+422 of 13,870 endpoints in func and bist, hold +6.5 ps, and passed
+placement, grid, routing, IR drop, LVS, electrical rules and the SDC
+checks. It failed the rule check (the V6 faults above, mended in route-6,
+where the rule check alone was run again and passed), one port register
+38.1 ps from the mean clock against 37.0 ps, the top's gate simulation of
+the ring reset test, and the levels check, which needs the partitions' own
+runs on the same GDS.
+
+Tried and dropped
+-----------------
+
+- A buffer joined a region on half its neighbours' votes instead of a
+  majority, so that the chains of repeaters along a fenced channel would
+  join it: the top's clock tree stage fell to -1,116 ps, as whole chains
+  were pulled into regions far from their other end.
+- Cells that a repair put inside a region's box joined that region: no
+  gain (-91.5 ps), since the repeaters of the tail's net stood over the
+  slices, not in the channel.
+- A suggested region type for the channels gave the same layout as a fence.
+
+Open
+----
+
+- Setup at the top: the worst paths are the shader inputs into the intake,
+  which carry two hold cells each (the top's registers reach their clock
+  about 40 ps before the partitions' after routing, while the trunk was
+  balanced on estimated wires), the intake's descriptors into the
+  descriptor queue, and the tail stage into the find-first.
+- The same early top clock puts the west port gate's register 38 ps from
+  the mean clock, 1 ps over the port skew limit.
