@@ -189,6 +189,8 @@ module oau_tb;
   longint      ring_cycle;
   realtime     core_fall_time;
   realtime     ring_fall_time;
+  realtime     core_edge_time;                // last clk edge
+  realtime     ring_edge_time;                // last ring_clk edge
   int          core_edges_low;
   int          core_entry_edge;
   int          ring_edges_low;
@@ -395,11 +397,17 @@ module oau_tb;
       end
     end else begin
       core_edges_low++;
-      if (core_edges_low == 1)
+      if (core_edges_low == 1) begin
+        // A fall in this edge's own time step may not have been recorded yet,
+        // which leaves an older fall time. It is taken as a fall at the edge.
+        if (core_fall_time < core_edge_time)
+          core_fall_time = $realtime;
         core_entry_edge = $realtime - core_fall_time < SETUP_WINDOW ? ENTRY_EDGE + 1 : ENTRY_EDGE;
+      end
       if (core_state != CORE_RESET && (core_state == CORE_WAKING || core_edges_low >= core_entry_edge))
         entering = 1;
     end
+    core_edge_time = $realtime;
     if (core_state == CORE_WAKING && (rsv_req_ready === 1'b1 || rec_ready === 1'b1 || l2f_rsp_ready === 1'b1)) begin
       if (hold_state == HOLD_OPEN && !(rsv_req_ready === 1'b1 && rec_ready === 1'b1 && l2f_rsp_ready === 1'b1))
         fail($sformatf("first cycle out of power-on: ready rsv %b rec %b l2f_rsp %b, all must be high",
@@ -813,10 +821,14 @@ module oau_tb;
       ring_domain_reset = 0;
     end else begin
       ring_edges_low++;
-      if (ring_edges_low == 1)
+      if (ring_edges_low == 1) begin
+        if (ring_fall_time < ring_edge_time)
+          ring_fall_time = $realtime;
         ring_entry_edge = $realtime - ring_fall_time < SETUP_WINDOW ? ENTRY_EDGE + 1 : ENTRY_EDGE;
+      end
       entered = ring_edges_low > ring_entry_edge;
     end
+    ring_edge_time = $realtime;
     // ring_out means nothing until the ring reset has acted once
     if (entered)
       ring_started = 1;
