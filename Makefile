@@ -7,6 +7,7 @@ include tools/flow.mk
 include tools/checks.mk
 include tools/equiv.mk
 -include scripts/timing_checks.mk
+-include scripts/port_budgets.mk
 
 BUILD := build
 FLOW_THREADS ?= 4

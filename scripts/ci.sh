@@ -64,6 +64,7 @@ step "reset check fails on its fault" make -j1 xcheck-fault
 step "scan check fails on a cut chain" make -j1 scan-fault
 step "equivalence check fails on a swapped gate" make -j1 equiv-fault
 step "timing checks fail on their bad cases" make -j1 timing-cases
+step "port budget check fails on its bad cases" make -j1 port-budgets-cases
 
 echo
 for name in "${failures[@]}"; do
