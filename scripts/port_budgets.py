@@ -192,12 +192,13 @@ def label(group, groups):
     return name + (f" ({group['clock']})" if len(twins) > 1 else "")
 
 
+def bus_of(port):
+    base = re.sub(r"\[\d+\]$", "", port)
+    return base + ("*" if base != port else "")
+
+
 def buses(ports):
-    found = []
-    for port in ports:
-        base = re.sub(r"\[\d+\]$", "", port)
-        found.append(base + ("*" if base != port else ""))
-    names = sorted(set(found))
+    names = sorted({bus_of(port) for port in ports})
     return ", ".join(names) if len(names) <= 4 else ", ".join(names[:4]) + f" and {len(names) - 4} more"
 
 
@@ -228,12 +229,14 @@ def measure(group, own, top, where):
     if period is None or uncertainty is None:
         raise CheckError(f"{where}: the top has no period or setup uncertainty for {group['clock']}")
     result = {"pins": 0, "timed": 0, "top": None, "partition": None, "slack": None, "own": None,
-              "period": period, "uncertainty": uncertainty}
+              "period": period, "uncertainty": uncertainty, "buses": {}}
     for port in group["ports"]:
         timing = own["ports"][port]["timing"]
         slacks = [value for value in timing[2:] if value is not None]
         if slacks:
             result["own"] = min(slacks + ([result["own"]] if result["own"] is not None else []))
+            bus = result["buses"].setdefault(bus_of(port), {})
+            bus["own"] = min(slacks + ([bus["own"]] if "own" in bus else []))
     for instance, level in PARTITIONS.items():
         if level != group["level"]:
             continue
@@ -255,10 +258,12 @@ def measure(group, own, top, where):
                 continue
             result["timed"] += 1
             outside, inner = ("before", "after") if group["side"] == "in" else ("after", "before")
+            bus = result["buses"].setdefault(bus_of(port), {})
             for key, value, pick in (("top", figures[outside], max), ("partition", figures[inner], max),
                                      ("slack", figures["slack"], min)):
                 if result[key] is None or pick(value, result[key][0]) == value:
                     result[key] = (value, f"{instance}/{port}")
+                bus[key] = pick(value, bus[key]) if key in bus else value
     if not result["timed"]:
         raise CheckError(f"{where}: no timed path at the top through any of its {result['pins']} pins")
     return result
@@ -280,7 +285,7 @@ def propose(group, result):
     slack = result["slack"][0]
     if top > budget:
         proposed = ceil_step(top)
-        reason = f"the top takes {top - budget:.0f} ps more"
+        reason = f"the top takes {top - budget:.{0 if top - budget >= 10 else 1}f} ps more"
         if own is not None:
             left = own - (proposed - budget)
             reason += (f"; the partition keeps {left:.0f} ps of its own slack" if left >= 0
@@ -335,7 +340,6 @@ def main():
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--rst", default=None, help="also write the table as reStructuredText")
     parser.add_argument("--modes", default=",".join(MODES), help="the scan groups are judged in shift, the others in func")
-    parser.add_argument("--reuse", action="store_true", help="read the reports of the last run without new sessions")
     args = parser.parse_args()
     args.out = args.out or os.path.join(args.build, "timing", "budgets")
     args.modes = args.modes.split(",")
@@ -345,8 +349,7 @@ def main():
             raise CheckError(f"no such mode among {args.modes}")
         entries = pending.read(args.pending)
         found = sessions(args)
-        if not args.reuse:
-            run_sessions(args, found)
+        run_sessions(args, found)
         reports = {name: read_report(os.path.join(args.out, name), settings["step"], settings["design"], settings["mode"])
                    for name, settings in found}
         measured = []
@@ -376,6 +379,11 @@ def main():
               f"top {result['top'][0]:.1f} ({result['top'][1]}), partition {result['partition'][0]:.1f} "
               f"({result['partition'][1]}), slack {result['slack'][0]:.1f} ({result['slack'][1]}), own slack {own}, "
               f"{result['timed']} of {result['pins']} pins timed, proposed {proposed:.0f}: {reason}")
+        if len(result["buses"]) > 1:
+            for name, bus in sorted(result["buses"].items()):
+                figures = ", ".join(f"{label} {bus[key]:.1f}" for key, label in (
+                    ("top", "top"), ("partition", "partition"), ("slack", "slack"), ("own", "own slack")) if key in bus)
+                print(f"    {name}: {figures}")
         if result["top"][0] > group["value"]:
             key = f"port_budget/{group['level']}/{group['mode']}/" + re.sub(r"[^a-z0-9]+", "_", group["name"].lower()).strip("_")
             misses.append((key, f"{group['name']}: the top takes {result['top'][0]:.1f} ps against {group['value']:.0f} ps"))
