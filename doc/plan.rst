@@ -180,7 +180,7 @@ Port budgets. The outside delay is taken from the period first:
      - 2,378 ps
      - 2,265 ps
 
-A shader input therefore goes straight into a flop at the pin, and a shader output leaves a flop at the pin. Between partitions, both ends are flops. We give each partition about 200 ps of the stage at a port (clock to output pin, or input pin to setup) and the top's wire and buffers the rest, about 280 ps. The partitions' port budgets are written into their constraints at RTL freeze from the placed delays; see the runs table.
+A shader input therefore goes straight into a flop at the pin, and a shader output leaves a flop at the pin. Between partitions, both ends are flops. We give each partition about 200 ps of the stage at a port (clock to output pin, or input pin to setup) and the top's wire and buffers the rest, about 280 ps. The partitions' port budgets are written into their constraints at RTL freeze from the routed top's delays; see Partition port budgets.
 
 Macro paths. The one Liberty view of the macro is typical (TT, 25 C), so sign-off derates it by 10%, and figures that rest on it are estimates. Its read takes 218 ps from ``rclk``, 240 ps derated, so a read path has 684 - 240 - 30 = 414 ps for the wire and the first flop's setup while keeping the 30 ps of slack that functional macro paths must keep. The macro's input setup is 50 ps, 55 ps derated, which leaves 684 - 55 - 30 = 599 ps for the input flop, the BIST multiplexer and the wire. Nothing stands between a macro output and its first flop.
 
