@@ -114,6 +114,7 @@ foreach clock [all_clocks] {
         lappend clock_sources [get_full_name $source]
     }
 }
+
 if {$step eq "partition"} {
     foreach port [get_ports *] {
         set pin [sta::get_port_pin $port]
@@ -135,7 +136,7 @@ if {$step eq "partition"} {
         }
         foreach pin [get_pins $instance/*] {
             set name [get_property $pin lib_pin_name]
-            if {[get_full_name [get_nets -quiet -of_objects $pin]] eq ""} {
+            if {![llength [get_nets -quiet -of_objects $pin]]} {
                 puts $report "PIN $instance $name [get_property $pin direction] open - - - -"
                 continue
             }
