@@ -134,7 +134,7 @@ proc stack_geometry {slice_w slice_h intake_w intake_h} {
 # high as its own area then needs, and never narrower than intake_min_width.
 proc partition_outlines {slice_area intake_area} {
     global slice_utilization intake_utilization partition_margin row_height site_width intake_min_width
-    global macro_gap channel
+    global macro_gap channel slice_macros pairs_west macro_width macro_halo macro_spacing macro_east_room
 
     set slice_need [expr {$slice_area / $slice_utilization}]
     set intake_need [expr {$intake_area / $intake_utilization}]
@@ -149,16 +149,34 @@ proc partition_outlines {slice_area intake_area} {
 
     # Whole rows in height and sites in width.
     set slice_h [expr {[snap [expr {$high - $margin2}] [expr {2 * $row_height}] up] + $margin2}]
-    lassign [partition_widths $slice_h $slice_need] slice_w intake_w gap
+    lassign [partition_widths $slice_h $slice_need] slice_w intake_w
     set slice_w [expr {[snap [expr {$slice_w - $margin2}] $site_width up] + $margin2}]
     if {$intake_w < $intake_min_width} {
         error "outline: the notch leaves the intake [format %.2f $intake_w] um wide, under $intake_min_width"
     }
     set intake_h [expr {[snap [expr {$intake_need / ($intake_w - $margin2)}] [expr {2 * $row_height}] up] + $margin2}]
 
-    # The row of facing pairs must leave each pair its pin channel.
-    if {$gap < $macro_gap - 0.01} {
-        error "outline: a slice $slice_w um wide leaves [format %.2f $gap] um between facing macros, under $macro_gap"
+    # The row of facing pairs must leave each pair its pin channel. The
+    # slice's origin snaps to the top's grid, which moves the notch a little
+    # within the slice, so the gaps are taken on each side of the notch as
+    # the floorplan spreads them, and the slice grows east until the pairs
+    # east of the notch keep theirs.
+    set pair [expr {2 * $macro_width + 2 * $site_width + $macro_spacing}]
+    set pairs_east [expr {$slice_macros / 2 - $pairs_west}]
+    lassign [dict get [stack_geometry $slice_w $slice_h $intake_w $intake_h] notch] notch_x0 - notch_x1
+    set east_x [expr {$notch_x1 + $macro_halo}]
+    set east_need [expr {$east_x + $pairs_east * ($pair + $macro_gap) + $partition_margin + $macro_east_room}]
+    if {$east_need > $slice_w} {
+        set slice_w [expr {[snap [expr {$east_need - $margin2}] $site_width up] + $margin2}]
+    }
+    set gaps [list east [expr {($slice_w - $partition_margin - $macro_east_room - $east_x) / $pairs_east - $pair}]]
+    if {$pairs_west > 0} {
+        lappend gaps west [expr {($notch_x0 - 2 * $macro_halo - $partition_margin) / $pairs_west - $pair}]
+    }
+    foreach {side gap} $gaps {
+        if {$gap < $macro_gap - 0.01} {
+            error "outline: a slice $slice_w um wide leaves [format %.2f $gap] um between facing macros $side of the notch, under $macro_gap"
+        }
     }
     return [list $slice_w $slice_h $intake_w $intake_h]
 }
@@ -174,6 +192,13 @@ proc macro_row {slice_w} {
     return [list $pitch [expr {$pitch - 2 * $macro_width - 2 * $site_width - $macro_spacing}] $notch_x]
 }
 
+# The narrowest slice whose macro row leaves macro_gap between facing macros.
+proc macro_row_width {} {
+    global slice_macros macro_width macro_gap macro_halo macro_east_room partition_margin site_width keepout_size macro_spacing
+    set pitch [expr {2 * $macro_width + 2 * $site_width + $macro_spacing + $macro_gap}]
+    return [expr {$slice_macros / 2 * $pitch + 2 * $partition_margin + 3 * $macro_halo + $keepout_size + $macro_east_room}]
+}
+
 # At a slice height: the slice's width for its area, the intake's width that
 # puts the slice's notch where the row wants it, the row's gap, and the east
 # strip's width.
@@ -185,6 +210,9 @@ proc partition_widths {slice_h slice_need} {
     set depth [lindex [dict get $geometry notch] 3]
     set notch_area [expr {$keepout_size * max(0.0, $depth - $partition_margin)}]
     set slice_w [expr {($slice_need + $notch_area) / ($slice_h - $margin2) + $margin2}]
+    # A slice too small for its macro row is widened to the row, and starts
+    # a little below its utilization.
+    set slice_w [expr {max($slice_w, [macro_row_width])}]
     lassign [macro_row $slice_w] - gap notch_x
     set slice_x [expr {[lindex $keepout_center 0] * $die_w - $keepout_size / 2.0 - $notch_x}]
     set intake_w [expr {$slice_x - 2.0 * $channel}]
