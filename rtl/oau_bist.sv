@@ -1,22 +1,23 @@
 // March test controller for a group of two-port register file macros.
 module oau_bist #(
-  parameter int MACROS = 16
+  parameter int MACROS = 16,
+  parameter int GROUPS = 1   // copies of the macro input registers
 ) (
-  input  logic                 clk,
-  input  logic                 reset_n,
-  input  logic                 test_mode,
-  input  logic                 start,
-  output logic                 active,
-  output logic                 wen,
-  output logic [6:0]           waddr,
-  output logic [63:0]          wdata,
-  output logic [63:0]          wmask,
-  output logic                 ren,
-  output logic [6:0]           raddr,
-  input  logic [MACROS*64-1:0] rdata,
-  output logic                 done,
-  output logic                 fail,
-  output logic [MACROS-1:0]    fail_macro
+  input  logic                    clk,
+  input  logic                    reset_n,
+  input  logic                    test_mode,
+  input  logic                    start,
+  output logic                    active,
+  output logic [GROUPS-1:0]       wen,
+  output logic [GROUPS-1:0][6:0]  waddr,
+  output logic [GROUPS-1:0][63:0] wdata,
+  output logic [GROUPS-1:0][63:0] wmask,
+  output logic [GROUPS-1:0]       ren,
+  output logic [GROUPS-1:0][6:0]  raddr,
+  input  logic [MACROS*64-1:0]    rdata,
+  output logic                    done,
+  output logic                    fail,
+  output logic [MACROS-1:0]       fail_macro
 );
 
   // Elements 0 to 5 are March C- with background D (solid, then checkerboard):
@@ -24,8 +25,10 @@ module oau_bist #(
   // Elements 6 and 7 are masked: up (w ~D under M, r D^M), up (w ~(D^M) under ~M, r ~D).
   // Each writes the complement of every bit, so each bit flips once with its mask bit set
   // and is held once against new data with it clear.
-  localparam logic [63:0] CHECKER = 64'h5555_5555_5555_5555;
-  localparam logic [63:0] MASK = 64'hAAAA_AAAA_AAAA_AAAA;
+  // Data and mask repeat every two bits, so the controller keeps one pair of
+  // bits of each and a macro input takes 32 copies of the pair.
+  localparam logic [1:0] CHECKER = 2'b01;
+  localparam logic [1:0] MASK = 2'b10;
   localparam logic [2:0] LAST_ELEMENT = 3'd7;
   localparam logic [6:0] LAST_ROW = 7'd127;
 
@@ -37,24 +40,25 @@ module oau_bist #(
   logic [6:0] count;
   logic       second;
 
-  logic [6:0]  row;
-  logic [63:0] pattern;
-  logic        single;
-  logic        op_write;
-  logic [63:0] op_data;
-  logic [63:0] op_mask;
-  logic        row_done;
-  logic        pass_done;
-  logic        last_op;
+  logic [6:0] row;
+  logic [1:0] pattern;
+  logic       single;
+  logic       op_write;
+  logic [1:0] op_data;
+  logic [1:0] op_mask;
+  logic       row_done;
+  logic       pass_done;
+  logic       last_op;
 
-  logic [6:0]  address;
-  logic        compare_1;
-  logic        compare_2;
-  logic [63:0] expect_1;
-  logic [63:0] expect_2;
-  logic        last_0;
-  logic        last_1;
-  logic        last_2;
+  logic       compare_0;
+  logic       compare_1;
+  logic       compare_2;
+  logic [1:0] expect_0;
+  logic [1:0] expect_1;
+  logic [1:0] expect_2;
+  logic       last_0;
+  logic       last_1;
+  logic       last_2;
   logic [MACROS-1:0] mismatch;
   logic [MACROS-1:0] fail_next;
 
@@ -70,7 +74,7 @@ module oau_bist #(
 
   // OPERATION DECODE
   assign row = (element == 3'd3 || element == 3'd4) ? ~count : count;
-  assign pattern = background ? (CHECKER ^ {64{row[0]}}) : 64'h0;
+  assign pattern = background ? (CHECKER ^ {2{row[0]}}) : 2'b00;
   assign single = element == 3'd0 || element == 3'd5;
 
   always_comb begin
@@ -151,52 +155,72 @@ module oau_bist #(
   end
 
   // MACRO PORTS
-  always_ff @(posedge gclk) begin
-    if (!reset_n) begin
-      wen <= 1'b0;
-      ren <= 1'b0;
-      last_0 <= 1'b0;
-    end else begin
-      wen <= running && op_write;
-      ren <= running && !op_write;
-      last_0 <= running && last_op;
+  // Every group of macros that the layout places together has its own copy of
+  // these registers, placed beside it, so that a macro input pin is reached
+  // from its last BIST flop over a short wire and the test multiplexer only.
+  for (genvar group = 0; group < GROUPS; group++) begin : gen_group
+    logic       write_enable;
+    logic       read_enable;
+    logic [6:0] address;
+    logic [1:0] data;
+    logic [1:0] mask;
+
+    always_ff @(posedge gclk) begin
+      if (!reset_n) begin
+        write_enable <= 1'b0;
+        read_enable <= 1'b0;
+      end else begin
+        write_enable <= running && op_write;
+        read_enable <= running && !op_write;
+      end
     end
-  end
 
-  always_ff @(posedge gclk) begin
-    address <= row;
-    wdata <= op_data;
-    wmask <= op_mask;
-  end
+    always_ff @(posedge gclk) begin
+      address <= row;
+      data <= op_data;
+      mask <= op_mask;
+    end
 
-  assign waddr = address;
-  assign raddr = address;
+    assign wen[group] = write_enable;
+    assign ren[group] = read_enable;
+    assign waddr[group] = address;
+    assign raddr[group] = address;
+    assign wdata[group] = {32{data}};
+    assign wmask[group] = {32{mask}};
+  end
 
   // COMPARE PIPELINE
   // A read issued in cycle k is compared in cycle k+2, once the caller's first flops hold it.
-  // wdata carries the expected value of a read.
+  // The data of a read operation is its expected value. The pipeline keeps a
+  // copy of the read enable of its own, so no group's registers are pulled
+  // away from their macros.
   always_ff @(posedge gclk) begin
     if (!reset_n) begin
+      compare_0 <= 1'b0;
       compare_1 <= 1'b0;
       compare_2 <= 1'b0;
+      last_0 <= 1'b0;
       last_1 <= 1'b0;
       last_2 <= 1'b0;
     end else begin
-      compare_1 <= ren;
+      compare_0 <= running && !op_write;
+      compare_1 <= compare_0;
       compare_2 <= compare_1;
+      last_0 <= running && last_op;
       last_1 <= last_0;
       last_2 <= last_1;
     end
   end
 
   always_ff @(posedge gclk) begin
-    expect_1 <= wdata;
+    expect_0 <= op_data;
+    expect_1 <= expect_0;
     expect_2 <= expect_1;
   end
 
   always_comb begin
     for (int m = 0; m < MACROS; m++) begin
-      mismatch[m] = compare_2 && (rdata[64*m +: 64] != expect_2);
+      mismatch[m] = compare_2 && (rdata[64*m +: 64] != {32{expect_2}});
     end
   end
 

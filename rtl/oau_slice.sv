@@ -47,14 +47,20 @@ module oau_slice
   logic [15:0][63:0] macro_rdata;
   logic [15:0][63:0] first;
 
-  logic        bist_active;
-  logic        bist_wen;
-  logic [6:0]  bist_waddr;
-  logic [63:0] bist_wdata;
-  logic [63:0] bist_wmask;
-  logic        bist_ren;
-  logic [6:0]  bist_raddr;
-  logic [15:0] bist_fail_macro;
+  logic              bist_active;
+  logic [7:0]        bist_wen;           // one copy for each facing pair
+  logic [7:0][6:0]   bist_waddr;
+  logic [7:0][63:0]  bist_wdata;
+  logic [7:0][63:0]  bist_wmask;
+  logic [7:0]        bist_ren;
+  logic [7:0][6:0]   bist_raddr;
+  logic [15:0]       bist_macro_wen;
+  logic [15:0][6:0]  bist_macro_waddr;
+  logic [15:0][63:0] bist_macro_wdata;
+  logic [15:0][63:0] bist_macro_wmask;
+  logic [15:0]       bist_macro_ren;
+  logic [15:0][6:0]  bist_macro_raddr;
+  logic [15:0]       bist_fail_macro;
 
   logic        reg_req;
   logic        reg_write;
@@ -99,6 +105,21 @@ module oau_slice
     .macro_wmask(macro_wmask)
   );
 
+  // BIST GROUPS
+  // The floorplan sets banks 0 and 2, and banks 1 and 3, of each column face to
+  // face. Each such pair takes its own copy of the BIST controller's macro
+  // inputs, so that their last flops can stand in the pair's gap.
+  for (genvar macro = 0; macro < 16; macro++) begin : gen_bist_group
+    localparam int GROUP = 2 * (macro % 4) + (macro / 4) % 2;
+
+    assign bist_macro_wen[macro] = bist_wen[GROUP];
+    assign bist_macro_waddr[macro] = bist_waddr[GROUP];
+    assign bist_macro_wdata[macro] = bist_wdata[GROUP];
+    assign bist_macro_wmask[macro] = bist_wmask[GROUP];
+    assign bist_macro_ren[macro] = bist_ren[GROUP];
+    assign bist_macro_raddr[macro] = bist_raddr[GROUP];
+  end
+
   // MACROS
   // Macro c of bank b is u_bank<b>_col<c>; the floorplan places the macros by these names.
   oau_rf128x64 u_bank0_col0 (
@@ -110,12 +131,12 @@ module oau_slice
     .wmask(macro_wmask[0]),
     .ren(macro_ren[0]),
     .raddr(macro_raddr),
-    .bist_wen(bist_wen),
-    .bist_waddr(bist_waddr),
-    .bist_wdata(bist_wdata),
-    .bist_wmask(bist_wmask),
-    .bist_ren(bist_ren),
-    .bist_raddr(bist_raddr),
+    .bist_wen(bist_macro_wen[0]),
+    .bist_waddr(bist_macro_waddr[0]),
+    .bist_wdata(bist_macro_wdata[0]),
+    .bist_wmask(bist_macro_wmask[0]),
+    .bist_ren(bist_macro_ren[0]),
+    .bist_raddr(bist_macro_raddr[0]),
     .rdata(macro_rdata[0])
   );
 
@@ -128,12 +149,12 @@ module oau_slice
     .wmask(macro_wmask[1]),
     .ren(macro_ren[1]),
     .raddr(macro_raddr),
-    .bist_wen(bist_wen),
-    .bist_waddr(bist_waddr),
-    .bist_wdata(bist_wdata),
-    .bist_wmask(bist_wmask),
-    .bist_ren(bist_ren),
-    .bist_raddr(bist_raddr),
+    .bist_wen(bist_macro_wen[1]),
+    .bist_waddr(bist_macro_waddr[1]),
+    .bist_wdata(bist_macro_wdata[1]),
+    .bist_wmask(bist_macro_wmask[1]),
+    .bist_ren(bist_macro_ren[1]),
+    .bist_raddr(bist_macro_raddr[1]),
     .rdata(macro_rdata[1])
   );
 
@@ -146,12 +167,12 @@ module oau_slice
     .wmask(macro_wmask[2]),
     .ren(macro_ren[2]),
     .raddr(macro_raddr),
-    .bist_wen(bist_wen),
-    .bist_waddr(bist_waddr),
-    .bist_wdata(bist_wdata),
-    .bist_wmask(bist_wmask),
-    .bist_ren(bist_ren),
-    .bist_raddr(bist_raddr),
+    .bist_wen(bist_macro_wen[2]),
+    .bist_waddr(bist_macro_waddr[2]),
+    .bist_wdata(bist_macro_wdata[2]),
+    .bist_wmask(bist_macro_wmask[2]),
+    .bist_ren(bist_macro_ren[2]),
+    .bist_raddr(bist_macro_raddr[2]),
     .rdata(macro_rdata[2])
   );
 
@@ -164,12 +185,12 @@ module oau_slice
     .wmask(macro_wmask[3]),
     .ren(macro_ren[3]),
     .raddr(macro_raddr),
-    .bist_wen(bist_wen),
-    .bist_waddr(bist_waddr),
-    .bist_wdata(bist_wdata),
-    .bist_wmask(bist_wmask),
-    .bist_ren(bist_ren),
-    .bist_raddr(bist_raddr),
+    .bist_wen(bist_macro_wen[3]),
+    .bist_waddr(bist_macro_waddr[3]),
+    .bist_wdata(bist_macro_wdata[3]),
+    .bist_wmask(bist_macro_wmask[3]),
+    .bist_ren(bist_macro_ren[3]),
+    .bist_raddr(bist_macro_raddr[3]),
     .rdata(macro_rdata[3])
   );
 
@@ -182,12 +203,12 @@ module oau_slice
     .wmask(macro_wmask[4]),
     .ren(macro_ren[4]),
     .raddr(macro_raddr),
-    .bist_wen(bist_wen),
-    .bist_waddr(bist_waddr),
-    .bist_wdata(bist_wdata),
-    .bist_wmask(bist_wmask),
-    .bist_ren(bist_ren),
-    .bist_raddr(bist_raddr),
+    .bist_wen(bist_macro_wen[4]),
+    .bist_waddr(bist_macro_waddr[4]),
+    .bist_wdata(bist_macro_wdata[4]),
+    .bist_wmask(bist_macro_wmask[4]),
+    .bist_ren(bist_macro_ren[4]),
+    .bist_raddr(bist_macro_raddr[4]),
     .rdata(macro_rdata[4])
   );
 
@@ -200,12 +221,12 @@ module oau_slice
     .wmask(macro_wmask[5]),
     .ren(macro_ren[5]),
     .raddr(macro_raddr),
-    .bist_wen(bist_wen),
-    .bist_waddr(bist_waddr),
-    .bist_wdata(bist_wdata),
-    .bist_wmask(bist_wmask),
-    .bist_ren(bist_ren),
-    .bist_raddr(bist_raddr),
+    .bist_wen(bist_macro_wen[5]),
+    .bist_waddr(bist_macro_waddr[5]),
+    .bist_wdata(bist_macro_wdata[5]),
+    .bist_wmask(bist_macro_wmask[5]),
+    .bist_ren(bist_macro_ren[5]),
+    .bist_raddr(bist_macro_raddr[5]),
     .rdata(macro_rdata[5])
   );
 
@@ -218,12 +239,12 @@ module oau_slice
     .wmask(macro_wmask[6]),
     .ren(macro_ren[6]),
     .raddr(macro_raddr),
-    .bist_wen(bist_wen),
-    .bist_waddr(bist_waddr),
-    .bist_wdata(bist_wdata),
-    .bist_wmask(bist_wmask),
-    .bist_ren(bist_ren),
-    .bist_raddr(bist_raddr),
+    .bist_wen(bist_macro_wen[6]),
+    .bist_waddr(bist_macro_waddr[6]),
+    .bist_wdata(bist_macro_wdata[6]),
+    .bist_wmask(bist_macro_wmask[6]),
+    .bist_ren(bist_macro_ren[6]),
+    .bist_raddr(bist_macro_raddr[6]),
     .rdata(macro_rdata[6])
   );
 
@@ -236,12 +257,12 @@ module oau_slice
     .wmask(macro_wmask[7]),
     .ren(macro_ren[7]),
     .raddr(macro_raddr),
-    .bist_wen(bist_wen),
-    .bist_waddr(bist_waddr),
-    .bist_wdata(bist_wdata),
-    .bist_wmask(bist_wmask),
-    .bist_ren(bist_ren),
-    .bist_raddr(bist_raddr),
+    .bist_wen(bist_macro_wen[7]),
+    .bist_waddr(bist_macro_waddr[7]),
+    .bist_wdata(bist_macro_wdata[7]),
+    .bist_wmask(bist_macro_wmask[7]),
+    .bist_ren(bist_macro_ren[7]),
+    .bist_raddr(bist_macro_raddr[7]),
     .rdata(macro_rdata[7])
   );
 
@@ -254,12 +275,12 @@ module oau_slice
     .wmask(macro_wmask[8]),
     .ren(macro_ren[8]),
     .raddr(macro_raddr),
-    .bist_wen(bist_wen),
-    .bist_waddr(bist_waddr),
-    .bist_wdata(bist_wdata),
-    .bist_wmask(bist_wmask),
-    .bist_ren(bist_ren),
-    .bist_raddr(bist_raddr),
+    .bist_wen(bist_macro_wen[8]),
+    .bist_waddr(bist_macro_waddr[8]),
+    .bist_wdata(bist_macro_wdata[8]),
+    .bist_wmask(bist_macro_wmask[8]),
+    .bist_ren(bist_macro_ren[8]),
+    .bist_raddr(bist_macro_raddr[8]),
     .rdata(macro_rdata[8])
   );
 
@@ -272,12 +293,12 @@ module oau_slice
     .wmask(macro_wmask[9]),
     .ren(macro_ren[9]),
     .raddr(macro_raddr),
-    .bist_wen(bist_wen),
-    .bist_waddr(bist_waddr),
-    .bist_wdata(bist_wdata),
-    .bist_wmask(bist_wmask),
-    .bist_ren(bist_ren),
-    .bist_raddr(bist_raddr),
+    .bist_wen(bist_macro_wen[9]),
+    .bist_waddr(bist_macro_waddr[9]),
+    .bist_wdata(bist_macro_wdata[9]),
+    .bist_wmask(bist_macro_wmask[9]),
+    .bist_ren(bist_macro_ren[9]),
+    .bist_raddr(bist_macro_raddr[9]),
     .rdata(macro_rdata[9])
   );
 
@@ -290,12 +311,12 @@ module oau_slice
     .wmask(macro_wmask[10]),
     .ren(macro_ren[10]),
     .raddr(macro_raddr),
-    .bist_wen(bist_wen),
-    .bist_waddr(bist_waddr),
-    .bist_wdata(bist_wdata),
-    .bist_wmask(bist_wmask),
-    .bist_ren(bist_ren),
-    .bist_raddr(bist_raddr),
+    .bist_wen(bist_macro_wen[10]),
+    .bist_waddr(bist_macro_waddr[10]),
+    .bist_wdata(bist_macro_wdata[10]),
+    .bist_wmask(bist_macro_wmask[10]),
+    .bist_ren(bist_macro_ren[10]),
+    .bist_raddr(bist_macro_raddr[10]),
     .rdata(macro_rdata[10])
   );
 
@@ -308,12 +329,12 @@ module oau_slice
     .wmask(macro_wmask[11]),
     .ren(macro_ren[11]),
     .raddr(macro_raddr),
-    .bist_wen(bist_wen),
-    .bist_waddr(bist_waddr),
-    .bist_wdata(bist_wdata),
-    .bist_wmask(bist_wmask),
-    .bist_ren(bist_ren),
-    .bist_raddr(bist_raddr),
+    .bist_wen(bist_macro_wen[11]),
+    .bist_waddr(bist_macro_waddr[11]),
+    .bist_wdata(bist_macro_wdata[11]),
+    .bist_wmask(bist_macro_wmask[11]),
+    .bist_ren(bist_macro_ren[11]),
+    .bist_raddr(bist_macro_raddr[11]),
     .rdata(macro_rdata[11])
   );
 
@@ -326,12 +347,12 @@ module oau_slice
     .wmask(macro_wmask[12]),
     .ren(macro_ren[12]),
     .raddr(macro_raddr),
-    .bist_wen(bist_wen),
-    .bist_waddr(bist_waddr),
-    .bist_wdata(bist_wdata),
-    .bist_wmask(bist_wmask),
-    .bist_ren(bist_ren),
-    .bist_raddr(bist_raddr),
+    .bist_wen(bist_macro_wen[12]),
+    .bist_waddr(bist_macro_waddr[12]),
+    .bist_wdata(bist_macro_wdata[12]),
+    .bist_wmask(bist_macro_wmask[12]),
+    .bist_ren(bist_macro_ren[12]),
+    .bist_raddr(bist_macro_raddr[12]),
     .rdata(macro_rdata[12])
   );
 
@@ -344,12 +365,12 @@ module oau_slice
     .wmask(macro_wmask[13]),
     .ren(macro_ren[13]),
     .raddr(macro_raddr),
-    .bist_wen(bist_wen),
-    .bist_waddr(bist_waddr),
-    .bist_wdata(bist_wdata),
-    .bist_wmask(bist_wmask),
-    .bist_ren(bist_ren),
-    .bist_raddr(bist_raddr),
+    .bist_wen(bist_macro_wen[13]),
+    .bist_waddr(bist_macro_waddr[13]),
+    .bist_wdata(bist_macro_wdata[13]),
+    .bist_wmask(bist_macro_wmask[13]),
+    .bist_ren(bist_macro_ren[13]),
+    .bist_raddr(bist_macro_raddr[13]),
     .rdata(macro_rdata[13])
   );
 
@@ -362,12 +383,12 @@ module oau_slice
     .wmask(macro_wmask[14]),
     .ren(macro_ren[14]),
     .raddr(macro_raddr),
-    .bist_wen(bist_wen),
-    .bist_waddr(bist_waddr),
-    .bist_wdata(bist_wdata),
-    .bist_wmask(bist_wmask),
-    .bist_ren(bist_ren),
-    .bist_raddr(bist_raddr),
+    .bist_wen(bist_macro_wen[14]),
+    .bist_waddr(bist_macro_waddr[14]),
+    .bist_wdata(bist_macro_wdata[14]),
+    .bist_wmask(bist_macro_wmask[14]),
+    .bist_ren(bist_macro_ren[14]),
+    .bist_raddr(bist_macro_raddr[14]),
     .rdata(macro_rdata[14])
   );
 
@@ -380,12 +401,12 @@ module oau_slice
     .wmask(macro_wmask[15]),
     .ren(macro_ren[15]),
     .raddr(macro_raddr),
-    .bist_wen(bist_wen),
-    .bist_waddr(bist_waddr),
-    .bist_wdata(bist_wdata),
-    .bist_wmask(bist_wmask),
-    .bist_ren(bist_ren),
-    .bist_raddr(bist_raddr),
+    .bist_wen(bist_macro_wen[15]),
+    .bist_waddr(bist_macro_waddr[15]),
+    .bist_wdata(bist_macro_wdata[15]),
+    .bist_wmask(bist_macro_wmask[15]),
+    .bist_ren(bist_macro_ren[15]),
+    .bist_raddr(bist_macro_raddr[15]),
     .rdata(macro_rdata[15])
   );
 
@@ -396,7 +417,7 @@ module oau_slice
     .rd_valid(rd_valid),
     .rd_ticket(rd_ticket),
     .bist_active(bist_active),
-    .bist_ren(bist_ren),
+    .bist_ren(bist_macro_ren),
     .macro_ren(macro_ren),
     .macro_raddr(macro_raddr),
     .macro_rdata(macro_rdata),
@@ -406,7 +427,7 @@ module oau_slice
   );
 
   // BIST
-  oau_bist #(.MACROS(16)) u_bist (
+  oau_bist #(.MACROS(16), .GROUPS(8)) u_bist (
     .clk(clk),
     .reset_n(core_reset_n),
     .test_mode(test_mode),

@@ -5,7 +5,7 @@ module oau_slice_read (
   input  logic              rd_valid,
   input  logic [7:0]        rd_ticket,
   input  logic              bist_active,
-  input  logic              bist_ren,
+  input  logic [15:0]       bist_ren,
   output logic [15:0]       macro_ren,
   output logic [6:0]        macro_raddr,
   input  logic [15:0][63:0] macro_rdata,
@@ -49,7 +49,7 @@ module oau_slice_read (
     if (!core_reset_n) begin
       load <= '0;
     end else if (bist_active) begin
-      load <= {16{bist_ren}};
+      load <= bist_ren;
     end else begin
       load <= macro_ren;
     end
