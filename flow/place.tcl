@@ -5,9 +5,15 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # GLOBAL PLACEMENT
 # The buffers that each step adds join the regions of the cells they serve
-# before the next step places them (regions.tcl).
+# before the next step places them (regions.tcl). scan_en is held out of
+# the timing-driven placement's repairs, which at times buffered it with
+# pairs of inverters, and the flops behind such a pair were left out of its
+# tree below.
 source $flow_dir/regions.tcl
+set scan_enable [[$block findBTerm scan_en] getNet]
+$scan_enable setDoNotTouch 1
 global_placement -timing_driven -routability_driven -density $place_density
+$scan_enable setDoNotTouch 0
 join_regions
 
 # SCAN CHAINS
