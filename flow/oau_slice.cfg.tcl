@@ -53,3 +53,8 @@ set scan_bands rows
 # Room in the macro gaps for the hold buffers of the macro inputs, which come
 # with the clock tree.
 set place_density 0.70
+# The BIST controller's copies of its macro input registers, one for each
+# facing pair. Eight rows over half a macro's width hold a copy's 13 scan
+# flops at about half the area.
+set bist_copy_pattern {^u_bist\.gen_group\\\[(\d+)\\\]\.}
+set bist_copy_rows 8
