@@ -182,6 +182,13 @@ A shader input therefore goes straight into a flop at the pin, and a shader outp
 
 Macro paths. The one Liberty view of the macro is typical (TT, 25 C), so sign-off derates it by 10%, and figures that rest on it are estimates. Its read takes 218 ps from ``rclk``, 240 ps derated, so a read path has 684 - 240 - 30 = 414 ps for the wire and the first flop's setup while keeping the 30 ps of slack that functional macro paths must keep. The macro's input setup is 50 ps, 55 ps derated, which leaves 684 - 55 - 30 = 599 ps for the input flop, the BIST multiplexer and the wire. Nothing stands between a macro output and its first flop.
 
+The functional hold repair puts delay cells on the macro input nets behind the test multiplexers, and the BIST paths share those nets. In the slice's routed layout (run route-7) 2,197 of the 2,304 macro input pins have one to three of them, about 150 ps at the slow corner on the median pin and 283 ps at most. A BIST path must therefore start close to its macros. The BIST controller keeps its macro input registers in copies, one for each group of macros that stand together, and each copy is placed beside its group:
+
+- the slice has eight copies, one for each facing pair of macros (banks 0 and 2, or 1 and 3, of one column), fenced over the back half of the pair's eastern macro, so that the gap and its mouth stay with the functional input cells;
+- the intake has one copy for its facing pair.
+
+The wire from the controller's sequencer to a copy lies on an ordinary one-cycle path between flops, which has no macro setup and no hold cells on it.
+
 Crossings between ``ring_clk`` and ``clk``, and the asynchronous resets, are bounded to one core period (0.74 ns).
 
 Resets. ``rst_n`` (core) and ``ring_rst_n`` (ring) are asserted asynchronously. The top synchronizes each into its own domain and into the other, and sends every copy to every partition through the same number of pipeline flops (two), so that all partitions leave reset in the same cycle of each clock. Partitions take them as synchronous inputs, and only the synchronizers use reset flops. What each reset clears, and what the ports do around a reset, is in the interface specification, section Clocks and resets. Two rules from the protocol models bind them:
@@ -229,7 +236,7 @@ The slice is a strip of about 260 x 62 um, with its 16 macros in one row along i
 
 Die. Four slices stacked south to north with three channels of about 5.7 um make 4 x 62 + 3 x 5.7 = 265 um, and the 1.4:1 aspect gives 1.4 x 265 = 371 um. Our first estimate is 370 x 265 um (98,050 um2). West to east it holds the intake column (80 um), the slices (260 um) and the east strip (25 um) with narrow channels between them. The partitions take 4 x 16,200 + 11,500 = 76,300 um2, and the top's 3,000 um2 of cells spread over the remaining 21,750 um2 (east strip 25 x 265 = 6,625 um2, the west column above and below the intake, and the channels).
 
-These are estimates. The outline is derived by the floorplan scripts from the synthesized areas and these utilizations, and is fixed at RTL freeze; the present outline and the measured areas are in the runs table. The first synthesis gave far fewer cells in a slice and more in the intake than estimated. The intake then faces all four slices from the west column, so every slice takes its record port straight across the channel. With a slice's width set by one row of macros east of the notch and room between facing macro pins, its starting utilization fell to 44%. A third floorplan, with the macro row on both sides of the notch and the slice's west edge set by the intake's width, holds the slice at 62.0% (221.1 x 53.5 um, die 353.1 x 252.3 um); the runs record on the slice's utilization compares the three attempts.
+These are estimates. The outline is derived by the floorplan scripts from the synthesized areas and these utilizations, and is fixed at RTL freeze; the present outline and the measured areas are in the runs table. The first synthesis gave far fewer cells in a slice and more in the intake than estimated. The intake then faces all four slices from the west column, so every slice takes its record port straight across the channel. With a slice's width set by one row of macros east of the notch and room between facing macro pins, its starting utilization fell to 44%. A third floorplan, with the macro row on both sides of the notch and the slice's west edge set by the intake's width, holds the slice at 62.0% (221.1 x 53.5 um, die 353.1 x 252.3 um); the runs record on the slice's utilization compares the three attempts. Since the BIST controller keeps its macro inputs in two-bit copies, the slice's area at 62% no longer leaves the 6 um pin channel between facing macros, so the outline widens the slice to its macro row, which starts it at 61.8% (220.4 x 53.5 um, the same die).
 
 Placement
 ~~~~~~~~~
@@ -335,6 +342,8 @@ Test
 ----
 
 BIST. One controller in each partition runs a march test through the write and read ports of all its macros in parallel, with a masked-write element: March C- over two data backgrounds (about 20 operations a word) and two masked elements (4 more), about 24 x 128 = 3,100 cycles at one operation a cycle. The top's BIST sequencer starts all five controllers and collects done and fail, both reached over the ring. The limit is 20,000 core cycles and the plan about 4,000; the BIST run prints the measured figure. A BIST start first drops ``rsv_req_ready`` only, keeps ``rec_ready`` up until every ticket in flight has been released and no fill is out, then drops ``rec_ready`` and runs (DR-09, DR-15).
+
+The march data and masks repeat every two bits, so a copy of the macro input registers holds the 7-bit address, the two enables and two bits each of data and mask (13 flops), and each of the 64 data and mask pins of a macro takes one of those bits after the flop. The copies add no cycle. A read is compared two cycles after it is issued, from a read enable and an expected pair that the compare pipeline keeps for itself.
 
 Test multiplexers stand only on macro inputs, in ``oau_rf128x64``, and nothing stands between a macro output and its first flop. Functional macro paths keep 30 ps of setup slack (see Clocks, resets and modes).
 
