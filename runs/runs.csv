@@ -31,3 +31,8 @@ groute-1,oau,global route,1bdd6e3,,,-73.6,,-4.8,9776,,top_trunk.rst
 route-3,oau_slice,route,dde92e1,,,3.5,0,10.2,0,0,top_trunk.rst
 route-3,oau_intake,route,dde92e1,,,5.8,0,7.6,0,0,top_trunk.rst
 cts-3,oau,clock tree,dde92e1,,,-438.1,-50102.2,8.0,,,top_trunk.rst
+route-4,oau_slice,route,6a56a33,22563,3123.7,5.0,0,7.1,0,0,slice_bist.rst
+route-5,oau_slice,route,c0e1ae7,21346,3031.3,7.5,0,7.1,0,0,slice_bist.rst
+route-6,oau_slice,route,c0e1ae7,,,2.8,0,5.7,0,0,slice_bist.rst
+route-7,oau_slice,route,c0e1ae7,21219,3022.4,5.5,0,7.8,0,0,slice_bist.rst
+route-7,oau_intake,route,c0e1ae7,86425,13264.0,6.3,0,12.8,0,0,slice_bist.rst
