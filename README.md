@@ -11,11 +11,11 @@ The ordered append unit (OAU) lets a GPU wave reserve space in an append buffer 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock | 740 ps at SS, 0.63 V, 100 C | slice +3.5 ps, intake +5.8 ps (routed, extracted, functional mode, flow's report); top -438.1 ps at its clock tree (-74.2 ps in the best run) | route-3, cts-3, cts-2 |
-| Sign-off slack on the routed partitions | 0 ps in every mode | slice -66.6 ps (BIST mode only); intake passes setup and hold in every mode | route-3, CI layout check |
+| Sign-off slack on the routed partitions | 0 ps in every mode | slice +8.5 ps setup, +5.2 ps hold; intake +6.7 ps, +12.3 ps (every mode and corner) | route-7 |
 | Hold | 0 ps | slice +10.2 ps, intake +7.6 ps; top +8.0 ps at its clock tree | route-3, cts-3 |
 | Cells | about 290,000 as placed | 141,798 synthesized, 185,120 placed before the clock tree (`LANES` = 32, its largest value) | synth-1, place-2 |
 | Macros | 66 | 66 | synth-1 |
-| Starting utilization | 62% slices, 57% intake | 62.0%, 57.0% | place-2 |
+| Starting utilization | 62% slices, 57% intake | 61.8% (the slice widened to its macro row), 57.0% | route-7 |
 | Die | rectangle 1.4:1 | 353.1 x 252.3 um | place-2 |
 | Router violations | 0 | 0 in both partitions | route-3 |
 | Top clock tree | registers balanced against the partitions' | branches within 533 to 562 ps (slow) and 290 to 331 ps (fast), against 535 ps of skew from the stock tree | cts-3, cts-1 |
@@ -34,7 +34,7 @@ The ordered append unit (OAU) lets a GPU wave reserve space in an append buffer 
 ## Open
 
 - The top's global route overflows after timing repair in the channel under the third slice, where the east strip's scan enable tree stands outside the regions (run record `runs/top_trunk.rst`); the top's setup at its clock tree is -438.1 ps in a clean build (-74.2 ps in the best run), from the intake to the shader ports and the top's register stages, through repair buffers that the legalizer puts far from their nets.
-- The slice's BIST-mode setup (-66.6 ps), the slice's static IR drop (1.53%), gate simulation from a random start and the slice's and intake's mutant scores stand in `signoff/pending` with their causes.
+- Gate simulation from a random start stands in `signoff/pending` with its cause.
 - The partitions' record, shader and east-bound budgets are now taken from the top's balanced clock tree (`constraints/`); the rest are still first estimates. RTL freeze is not declared and coverage is not run in CI.
 - Flat timing across both levels, the top's static IR drop and its GDS and views wait for the top to route.
 - Two faults from the second review of the plan are open in the design (review table, DR-18 and DR-20): an old record accepted for a reissued ticket after a core reset alone, and chains of small merged tickets that break the 12-cycle release bound.
