@@ -139,5 +139,8 @@ Open and unchecked
   the compare pipeline's first stage without its reset. The bench runs on
   good macros only; the BIST unit test finds stuck, mask and address faults
   with one copy.
-- The top was not laid out again, so flat timing across both levels and
-  the top's placement with the ``scan_en`` change were not checked.
+- The top was placed again on route-7's views with the ``scan_en``
+  change: the floorplan check passes there (5,563 scan flops in the tree)
+  and the placement report reads -11.6 ps of setup before the clock tree.
+  It was not taken through its clock tree, and flat timing across both
+  levels was not run.
