@@ -11,11 +11,11 @@ The ordered append unit (OAU) lets a GPU wave reserve space in an append buffer 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock | 740 ps at SS, 0.63 V, 100 C | slice +3.5 ps, intake +5.8 ps (routed, extracted, functional mode, flow's report); top -438.1 ps at its clock tree (-74.2 ps in the best run) | route-3, cts-3, cts-2 |
-| Sign-off slack on the routed partitions | 0 ps in every mode | slice -66.6 ps (BIST mode only); intake passes setup and hold in every mode | route-3, CI layout check |
+| Sign-off slack on the routed partitions | 0 ps in every mode | slice +8.5 ps setup, +5.2 ps hold; intake +6.7 ps, +12.3 ps (every mode and corner) | route-7 |
 | Hold | 0 ps | slice +10.2 ps, intake +7.6 ps; top +8.0 ps at its clock tree | route-3, cts-3 |
 | Cells | about 290,000 as placed | 141,798 synthesized, 185,120 placed before the clock tree (`LANES` = 32, its largest value) | synth-1, place-2 |
 | Macros | 66 | 66 | synth-1 |
-| Starting utilization | 62% slices, 57% intake | 62.0%, 57.0% | place-2 |
+| Starting utilization | 62% slices, 57% intake | 61.8% (the slice widened to its macro row), 57.0% | route-7 |
 | Die | rectangle 1.4:1 | 353.1 x 252.3 um | place-2 |
 | Router violations | 0 | 0 in both partitions | route-3 |
 | Top clock tree | registers balanced against the partitions' | branches within 533 to 562 ps (slow) and 290 to 331 ps (fast), against 535 ps of skew from the stock tree | cts-3, cts-1 |
