@@ -18,11 +18,13 @@ set ring_clock [at_mean_arrival ring_clk]
 # under 10 um of channel. The outputs leave 70 ps more for the top's clock
 # tree, whose derated skew between the intake's registers and the top's
 # port reference took 68 ps from the response on the top's first tree.
+# The outputs are frozen at 480 ps: the routed top takes 470.2 ps on its
+# side (budgets-1, doc/budgets.rst), and the intake keeps 30 ps.
 set shader_inputs [get_ports -filter "direction == input" {rsv_* rec_*}]
 set shader_outputs [get_ports -filter "direction == output" {rsv_* rec_*}]
 set_input_delay {*}$core_clock -max 400 $shader_inputs
 set_input_delay {*}$core_clock -min 0 $shader_inputs
-set_output_delay {*}$core_clock -max 470 $shader_outputs
+set_output_delay {*}$core_clock -max 480 $shader_outputs
 set_output_delay {*}$core_clock -min 0 $shader_outputs
 
 # EAST-BOUND PORTS
@@ -50,21 +52,23 @@ set_output_delay {*}$core_clock -min 0 [get_ports wr*]
 
 # BIST, HOLDS AND RESETS
 # From and to the top's BIST sequencer and reset pipeline in the west column,
-# up to 100 um away.
+# up to 100 um away. The outputs are frozen at 130 ps, what the routed top
+# takes (budgets-1).
 set west_inputs [get_ports {bist_start hold_rsv hold_rec core_reset_n ring_reset_core_n}]
 set west_outputs [get_ports {bist_done bist_fail fill_idle record_idle}]
 set_input_delay {*}$core_clock -max 150 $west_inputs
 set_input_delay {*}$core_clock -min 0 $west_inputs
-set_output_delay {*}$core_clock -max 120 $west_outputs
+set_output_delay {*}$core_clock -max 130 $west_outputs
 set_output_delay {*}$core_clock -min 0 $west_outputs
 
 # REGISTER RING
 # Ring stops and the ring-domain resets are chained by top-level wires of up
-# to 300 um (210 ps).
+# to 300 um (210 ps). The outputs are frozen at 310 ps, what the routed top
+# takes (budgets-1).
 set ring_inputs [get_ports {ring_in_* ring_reset_n core_reset_ring_n}]
 set_input_delay {*}$ring_clock -max 300 $ring_inputs
 set_input_delay {*}$ring_clock -min 0 $ring_inputs
-set_output_delay {*}$ring_clock -max 300 [get_ports ring_out_*]
+set_output_delay {*}$ring_clock -max 310 [get_ports ring_out_*]
 set_output_delay {*}$ring_clock -min 0 [get_ports ring_out_*]
 
 # SCAN

@@ -21,14 +21,17 @@ set ring_clock [at_mean_arrival ring_clk]
 # those flops stand at the pins. On the top's first clock tree the intake's
 # outputs came at 473 ps and the slices took up to 376 ps, 103 ps too many;
 # with 180 ps here the slice missed by 22 ps behind its hold buffers, and
-# with 218 ps sign-off read -7.4 ps where the flow read +2.4 ps.
-set_input_delay {*}$core_clock -max 490 [get_ports wr_*]
+# with 218 ps sign-off read -7.4 ps where the flow read +2.4 ps. The
+# routed top takes 399.1 ps (budgets-1, doc/budgets.rst), so the budget is
+# frozen at 400 ps, which gives the slice 90 ps back.
+set_input_delay {*}$core_clock -max 400 [get_ports wr_*]
 set_input_delay {*}$core_clock -min 0 [get_ports wr_*]
 
 # READ COMMAND
 # From the release sequencer in the east strip, up to 150 um (105 ps) and a
-# buffer that fans out to the four slices.
-set_input_delay {*}$core_clock -max 210 [get_ports rd_*]
+# buffer that fans out to the four slices. The routed top takes 307.1 ps
+# (budgets-1), and the budget is frozen at 310 ps.
+set_input_delay {*}$core_clock -max 310 [get_ports rd_*]
 set_input_delay {*}$core_clock -min 0 [get_ports rd_*]
 
 # RELEASE DATA
@@ -51,10 +54,11 @@ set_output_delay {*}$core_clock -min 0 $west_outputs
 # Ring stops and the ring-domain resets are chained by top-level wires of up
 # to 300 um (210 ps). The stop number is tied at the top and read with the
 # ring frame.
+# Frozen at what the routed top takes (budgets-1): 320 ps in, 470 ps out.
 set ring_inputs [get_ports {ring_in_* ring_reset_n core_reset_ring_n stop_id*}]
-set_input_delay {*}$ring_clock -max 300 $ring_inputs
+set_input_delay {*}$ring_clock -max 320 $ring_inputs
 set_input_delay {*}$ring_clock -min 0 $ring_inputs
-set_output_delay {*}$ring_clock -max 300 [get_ports ring_out_*]
+set_output_delay {*}$ring_clock -max 470 [get_ports ring_out_*]
 set_output_delay {*}$ring_clock -min 0 [get_ports ring_out_*]
 
 # SCAN

@@ -38,21 +38,21 @@ load_ff = 10
 
 [[timing.port]]
 name = "record_idle"
-output_ns = [0.0, 0.12]
+output_ns = [0.0, 0.13]
 
 [[timing.port]]
 name = "fill_idle"
-output_ns = [0.0, 0.12]
+output_ns = [0.0, 0.13]
 
 [[timing.port]]
 name = "rsv_*"
 input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.47]
+output_ns = [0.0, 0.48]
 
 [[timing.port]]
 name = "rec_*"
 input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.47]
+output_ns = [0.0, 0.48]
 
 [[timing.port]]
 name = "fill_req_*"
@@ -103,11 +103,11 @@ input_ns = [0.0, 0.15]
 
 [[timing.port]]
 name = "bist_done"
-output_ns = [0.0, 0.12]
+output_ns = [0.0, 0.13]
 
 [[timing.port]]
 name = "bist_fail"
-output_ns = [0.0, 0.12]
+output_ns = [0.0, 0.13]
 
 [[timing.port]]
 name = "ring_in_*"
@@ -123,7 +123,7 @@ input_ns = [0.0, 0.3]
 
 [[timing.port]]
 name = "ring_out_*"
-output_ns = [0.0, 0.3]
+output_ns = [0.0, 0.31]
 
 [[timing.port]]
 name = "scan_in*"

@@ -38,11 +38,11 @@ load_ff = 10
 
 [[timing.port]]
 name = "wr_*"
-input_ns = [0.0, 0.49]
+input_ns = [0.0, 0.4]
 
 [[timing.port]]
 name = "rd_*"
-input_ns = [0.0, 0.21]
+input_ns = [0.0, 0.31]
 
 [[timing.port]]
 name = "rel_*"
@@ -70,23 +70,23 @@ output_ns = [0.0, 0.15]
 
 [[timing.port]]
 name = "ring_in_*"
-input_ns = [0.0, 0.3]
+input_ns = [0.0, 0.32]
 
 [[timing.port]]
 name = "ring_reset_n"
-input_ns = [0.0, 0.3]
+input_ns = [0.0, 0.32]
 
 [[timing.port]]
 name = "core_reset_ring_n"
-input_ns = [0.0, 0.3]
+input_ns = [0.0, 0.32]
 
 [[timing.port]]
 name = "stop_id*"
-input_ns = [0.0, 0.3]
+input_ns = [0.0, 0.32]
 
 [[timing.port]]
 name = "ring_out_*"
-output_ns = [0.0, 0.3]
+output_ns = [0.0, 0.47]
 
 [[timing.port]]
 name = "scan_in*"
