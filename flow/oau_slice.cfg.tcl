@@ -54,7 +54,8 @@ set scan_bands rows
 # with the clock tree.
 set place_density 0.70
 # The BIST controller's copies of its macro input registers, one for each
-# facing pair. Eight rows over half a macro's width hold a copy's 13 scan
-# flops at about half the area.
+# facing pair. Ten rows over half a macro's width hold a copy's 13 scan
+# flops at under half the area: with eight, a tap column split one copy's
+# rows and a joined scan enable buffer left a flop with no site.
 set bist_copy_pattern {^u_bist\.gen_group\\\[(\d+)\\\]\.}
-set bist_copy_rows 8
+set bist_copy_rows 10

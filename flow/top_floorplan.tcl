@@ -161,11 +161,20 @@ foreach box $slices index {0 1 2 3} {
 # that pin. One box over the span of the three pins fenced off the margin
 # between them (52 to 156 um), where the shader ports' repair buffers must
 # stand, and they were legalized up to 200 um away.
-set gate_boxes {}
+set gate_spans {}
 foreach {name layer x y} $oau_intake_pins {
     if {$name ni $west_gated_pins} continue
-    set pin_y [expr {$y + $intake_y0}]
-    lappend gate_boxes [list 0 [expr {$pin_y - 3.0}] $intake_x0 [expr {$pin_y + 3.0}]]
+    lappend gate_spans [list [expr {$y + $intake_y0 - 3.0}] [expr {$y + $intake_y0 + 3.0}]]
+}
+# Pins closer than a box's height share one box.
+set gate_boxes {}
+foreach span [lsort -real -index 0 $gate_spans] {
+    lassign $span low high
+    if {[llength $gate_boxes] && $low <= [lindex $gate_boxes end 3]} {
+        lset gate_boxes end 3 [expr {max($high, [lindex $gate_boxes end 3])}]
+    } else {
+        lappend gate_boxes [list 0 $low $intake_x0 $high]
+    }
 }
 fence west_gate $gate_boxes $west_gate_registers
 set gate_group [$block findGroup west_gate]
