@@ -36,3 +36,10 @@ route-5,oau_slice,route,c0e1ae7,21346,3031.3,7.5,0,7.1,0,0,slice_bist.rst
 route-6,oau_slice,route,c0e1ae7,,,2.8,0,5.7,0,0,slice_bist.rst
 route-7,oau_slice,route,c0e1ae7,21219,3022.4,5.5,0,7.8,0,0,slice_bist.rst
 route-7,oau_intake,route,c0e1ae7,86425,13264.0,6.3,0,12.8,0,0,slice_bist.rst
+cts-4,oau,clock tree,6a56a33,,,-612.2,-55632.1,6.6,,,top_route.rst
+route-8,oau,route,7304c63,,,-90.4,-2276.8,11.2,0,0,top_route.rst
+route-9,oau,route,fd0b413,,,-118.3,-3141.5,6.1,0,0,top_route.rst
+route-10,oau,route,438c57f,,,-48.7,-302.4,10.6,0,0,top_route.rst
+route-11,oau_slice,route,8b53040,,,10.6,0,7.9,0,0,top_route.rst
+route-11,oau_intake,route,8b53040,,,11.2,0,12.6,0,0,top_route.rst
+route-11,oau,route,8b53040,,,-89.2,-1506.4,9.1,0,0,top_route.rst

@@ -65,15 +65,22 @@ Results
 Run         Commit    Change                                      Setup (ps)   TNS (ns)     Hold (ps)  Router
 ==========  ========  ==========================================  ===========  ===========  =========  ==========
 cts-4       6a56a33   clean build of the last landing, at CTS     -612.2       -55.6        +6.6       not routed
-route-4     7304c63   the fixes above but the tail stage          -90.4        -2.28        +11.2      0
-route-5     fd0b413   intake and sequencer RTL of DR-18, DR-20    -118.3       -3.14        +6.1       0
-route-6     438c57f   tail stage in channel 0, grid vias          -48.7        -0.30        +10.6      0
+route-8     7304c63   the fixes above but the tail stage          -90.4        -2.28        +11.2      0
+route-9     fd0b413   intake and sequencer RTL of DR-18, DR-20    -118.3       -3.14        +6.1       0
+route-10    438c57f   tail stage in channel 0, grid vias          -48.7        -0.30        +10.6      0
+route-11    8b53040   slice BIST register copies, frozen budgets  -89.2        -1.51        +9.1       0
 ==========  ========  ==========================================  ===========  ===========  =========  ==========
 
-Sign-off on route-5 (the whole run of the top) read setup -127.2 ps on
+Route-10 was laid out in a separate build folder from the layouts of
+route-9 with only the top changed. Route-11 rebuilt every level from
+synthesis: the slice's BIST register copies widen the slice to its macro row,
+which moves every pin and region of the top, and the top lost 40 ps of
+what route-10 had gained. Its worst paths are those named under Open.
+
+Sign-off on route-9 (the whole run of the top) read setup -127.2 ps on
 422 of 13,870 endpoints in func and bist, hold +6.5 ps, and passed
 placement, grid, routing, IR drop, LVS, electrical rules and the SDC
-checks. It failed the rule check (the V6 faults above, mended in route-6,
+checks. It failed the rule check (the V6 faults above, mended in route-10,
 where the rule check alone was run again and passed), one port register
 38.1 ps from the mean clock against 37.0 ps, the top's gate simulation of
 the ring reset test, and the levels check, which needs the partitions' own
