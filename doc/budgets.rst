@@ -1,7 +1,7 @@
 Partition port budgets
 ======================
 
-Each partition is laid out and signed off alone, against the input and output delays in ``constraints/oau_slice_ports.tcl`` and ``constraints/oau_intake_ports.tcl``. A budget counts from the mean clock arrival at the partition's own registers (``at_mean_arrival``), so it is the time that the top may take on its side of the pin: from the far register's clock to the pin for an input, from the pin to the far register's setup for an output. At RTL freeze the budgets are taken from the routed top. This note gives the figures of the first such measurement and the budgets that follow from them. The constraints themselves are not changed here, because a new budget outside a partition's own slack needs that partition laid out again.
+Each partition is laid out and signed off alone, against the input and output delays in ``constraints/oau_slice_ports.tcl`` and ``constraints/oau_intake_ports.tcl``. A budget counts from the mean clock arrival at the partition's own registers (``at_mean_arrival``), so it is the time that the top may take on its side of the pin: from the far register's clock to the pin for an input, from the pin to the far register's setup for an output. At RTL freeze the budgets are taken from the routed top. This note gives the figures of the first such measurement, the budgets that follow from them, and those written into the constraints at RTL freeze. A new budget outside a partition's own slack needs that partition laid out again.
 
 How the figures are taken
 -------------------------
@@ -297,3 +297,47 @@ Not measured
 - ``rel_valid`` of every slice drives nothing at the top, so its four pins have no timed path there. The slices' ``stop_id*`` pins are tied at the top, and their twelve pins are not timed either.
 - The own slack comes from OpenSTA with each partition's own SDC. The flow's final report of the same slice layout reads +2.9 ps setup where this session reads -4.7 ps on ``wr_data``. The difference was not traced.
 - The proposals assume the top as routed in this build. A budget that is raised to what the top takes leaves no margin for a new layout of the top, so the figures should be taken again from the top of 978880f or later before the constraints change.
+
+Frozen budgets
+--------------
+
+At RTL freeze we wrote into the constraints the proposals that the partition keeps within its own slack, and left the rest as they were. Sign-off's port limits in ``signoff/oau_slice.toml`` and ``signoff/oau_intake.toml`` follow the constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 42
+
+   * - Port group
+     - Before (ps)
+     - Frozen (ps)
+     - Note
+   * - Slice window writes (``wr_*``, input)
+     - 490
+     - 400
+     - what the top takes
+   * - Slice read command (``rd_*``, input)
+     - 210
+     - 310
+     - the slice keeps 94 ps
+   * - Slice ring inputs
+     - 300
+     - 320
+     -
+   * - Slice ring outputs
+     - 300
+     - 470
+     -
+   * - Intake shader outputs
+     - 470
+     - 480
+     - the intake keeps 30 ps
+   * - Intake BIST and idle outputs
+     - 120
+     - 130
+     -
+   * - Intake ring outputs
+     - 300
+     - 310
+     -
+
+The other groups keep their budgets. For the intake's shader inputs, east-bound outputs and the slices' release data the top misses at its pins whatever the split, so the top's side must gain first. The intake's east-bound inputs would need the intake to gain 26 ps on ``fill_rsp_data``, and the split of the BIST start from the resets needs a constraint group of its own; both were left for a measurement on a top that meets timing. The partitions were laid out again on the frozen budgets (route-11): the slice closes at +10.6 ps in the flow and reads -8.0 ps at sign-off on two record input endpoints, and the intake closes at +11.2 ps.
