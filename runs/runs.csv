@@ -43,3 +43,7 @@ route-10,oau,route,438c57f,,,-48.7,-302.4,10.6,0,0,top_route.rst
 route-11,oau_slice,route,8b53040,,,10.6,0,7.9,0,0,top_route.rst
 route-11,oau_intake,route,8b53040,,,11.2,0,12.6,0,0,top_route.rst
 route-11,oau,route,8b53040,,,-89.2,-1506.4,9.1,0,0,top_route.rst
+signoff-2,oau_slice,sign-off,8b53040,18280,2928.7,-8.0,-11.9,3.8,,0,top_route.rst
+signoff-2,oau_intake,sign-off,8b53040,82476,13195.7,19.0,0,11.2,,0,top_route.rst
+signoff-2,oau,sign-off,8b53040,35199,4752.3,-81.9,-1744.0,5.0,,0,top_route.rst
+flat-1,oau,flat timing,8b53040,,,-88.2,-18111.0,5.4,,,top_route.rst

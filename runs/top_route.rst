@@ -86,6 +86,40 @@ where the rule check alone was run again and passed), one port register
 the ring reset test, and the levels check, which needs the partitions' own
 runs on the same GDS.
 
+Sign-off and flat timing on route-11
+------------------------------------
+
+Sign-off's whole run of every level on route-11 (run signoff-2), the
+partitions first, and the project's own timing checks on the same
+layouts (run flat-1):
+
+.. code-block:: text
+
+   SIGNOFF FAIL oau_slice (not signed off): 26 passed; failed: slack
+     fail setup/func/SS: -0.007998 ns (at least 0), wr_data[223] to u_write.data[223]$_DFF_P_/D; 2 of 11235 endpoints miss
+   oau_intake: every check passes but ir
+     fail drop/VDD: 1.3134 % (at most 1), 9.19 mV at clkbuf_macro_1_clk (22.356, 224.91)
+   oau: OPEN slack, FAIL electrical, ir, clocks
+     fail setup/func/SS: -0.081874 ns (at least 0), u_intake/desc_data[56] to u_desc_stage.q[56]$_DFF_P_/D; 71 of 13870 endpoints miss, by 1.744 ns in all
+     fail slew/func/SS: 23 pins over; worst u_fill_req_west.out_data[6]$_DFFE_PP_/SE 0.4698 ns (at most 0.32)
+     fail drop/VDD: 12.037 % (at most 1.5), 84.3 mV at u_slice3 (187.749, 213.32)
+     fail port_skew/func/SS/clk: 0.038186 ns (at most 0.037035), u_reset_tree.core_gate_n[0]$_DFF_P_/CLK
+
+   mode   corner check   WNS (ps)   TNS (ps)
+   func   slow   setup      -88.2   -18111.0
+   func   fast   hold        11.3        0.0
+   bist   slow   setup      -88.2   -18111.0
+   bist   fast   hold         5.4        0.0
+   shift  slow   setup      491.7        0.0
+   shift  fast   hold         5.4        0.0
+
+The top's crossings, equivalence, rule check, LVS, placement, grid,
+routing, gate simulation, coverage, mutants and SDC checks pass; its
+levels check fails, as the partitions' own runs do not pass. The top's static drop, which passed on
+route-9, now reads 12.0% at the slices' supply pins; between the two runs
+the rail-to-M7 via stacks took the V6 cut pitch and the slices were widened
+to their macro row, and which of them cut the slices' feed is not traced.
+
 Tried and dropped
 -----------------
 
