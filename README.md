@@ -44,7 +44,7 @@ The ordered append unit (OAU) lets a GPU wave reserve space in an append buffer 
 - Two read address pins of the slice's register files keep 10.3 ps of setup slack against the specification's 30 ps (own check, route-11).
 - The partitions' budgets are frozen only where the partition keeps its slack (`doc/budgets.rst`); the intake's shader inputs and east-bound outputs and the slices' release data miss at the top's pins whatever the split.
 - The slice's mutant score is 26 of 30 with its own unit bench and 23 of 30 by the top's bench alone; the three survivors in the BIST controller need a bench with a faulty register file model.
-- The floorplan and scan check fails on route-11 in three items: the slices' scan enable tree reaches its flops through 2 to 6 buffer levels and the intake's through 2 to 8, since the partitions' repairs after routing now add repeaters on the tree's upper levels, which are no longer kept from them; and one slice register file (`u_bank1_col0`) has 44% of its input drivers on its pin side, where the check asks for half, after the BIST copies' fence grew to ten rows. CI (`make ci` at commit 27cdd18) passed 21 of 22 steps and failed on this check.
+- The floorplan and scan check fails on route-11 in three items: the slices' scan enable tree reaches its flops through 2 to 6 buffer levels and the intake's through 2 to 8, most likely because the partitions' repairs now add repeaters on the tree's upper levels, which are no longer kept from them; and one slice register file (`u_bank1_col0`) has 44% of its input drivers on its pin side, where the check asks for half (72% in the run before the BIST copies' fence grew to ten rows; the cause is not traced). CI (`make ci` at commit 27cdd18) passed 21 of 22 steps and failed on this check.
 - The register file has a typical Liberty view only, so every figure that rests on it (macro paths, the partitions' views) is an estimate.
 
 ## Layout of the repository
