@@ -1,14 +1,17 @@
 # BALANCED FANOUT TREE
 # Sourced by the placement stage after global placement. The sinks of a net
 # are cut in two at their median along the longer side of their bounding
-# box, again and again, until each group has at most max_fanout sinks; each
-# group gets a buffer at its centre. The buffers are then grouped the same
-# way, level by level, until the driver's own group is small enough. Every
-# sink is so the same number of buffers from the driver, with short wires at
-# the leaves. The leaf buffers and their branches are kept from the repairs,
-# which would rebuild them as chains; the upper levels span the whole level
-# and are left to the repairs, which add repeaters on their long wires. detailed_placement legalizes the buffers
-# afterwards.
+# box, again and again, until each group has at most max_fanout sinks within
+# leaf_span (half the perimeter of their box); each group gets a buffer at
+# its centre. The buffers are then grouped the same way, level by level,
+# until the driver's own group is small enough. Every sink is so the same
+# number of buffers from the driver, with short wires at the leaves.
+#
+# The repairs after the tree would move loads between its buffers and add
+# repeaters, which leaves sinks at different depths. The leaves are always
+# kept from them; the upper levels too where keep_trunk is set. At the top
+# the upper levels cross the whole die and are left to the repairs, which
+# then add repeaters on their long wires.
 
 proc sink_point {iterm} {
     lassign [$iterm getAvgXY] found x y
@@ -18,15 +21,17 @@ proc sink_point {iterm} {
     return [list $x $y]
 }
 
-# Groups of at most limit items {x y payload}, by median cuts.
-proc median_groups {items limit} {
-    if {[llength $items] <= $limit} {
-        return [list $items]
-    }
+# Groups of at most limit items {x y payload}, by median cuts; with a span
+# (dbu), also no group whose box is wider and higher than that together.
+proc median_groups {items limit {span 0}} {
     set xs [lmap item $items { lindex $item 0 }]
     set ys [lmap item $items { lindex $item 1 }]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] <= 1 || ([llength $items] <= $limit && ($span <= 0 || $width + $height <= $span))} {
+        return [list $items]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
     set sorted [lsort -integer -index $axis $items]
     # Cut at a multiple of the limit where that keeps both halves near even,
     # so the leaves come out full.
@@ -35,8 +40,8 @@ proc median_groups {items limit} {
     if {$half >= [llength $items]} {
         set half [expr {[llength $items] / 2}]
     }
-    return [concat [median_groups [lrange $sorted 0 $half-1] $limit] \
-                   [median_groups [lrange $sorted $half end] $limit]]
+    return [concat [median_groups [lrange $sorted 0 $half-1] $limit $span] \
+                   [median_groups [lrange $sorted $half end] $limit $span]]
 }
 
 # The loads behind the buffers that placement or synthesis put on a net,
@@ -73,8 +78,9 @@ proc collapse_buffers {net} {
     return $removed
 }
 
-proc build_fanout_tree {net buffer_master max_fanout trunk_master trunk_fanout} {
+proc build_fanout_tree {net buffer_master max_fanout leaf_span trunk_master trunk_fanout keep_trunk} {
     set block [ord::get_db_block]
+    set span [expr {round($leaf_span * [$block getDbUnitsPerMicron])}]
     if {$net eq "NULL"} { error "fanout tree: no net" }
     set net_name [$net getName]
     set removed [collapse_buffers $net]
@@ -94,11 +100,12 @@ proc build_fanout_tree {net buffer_master max_fanout trunk_master trunk_fanout} 
     set kept {}
     set limit $max_fanout
     set master [[ord::get_db] findMaster $buffer_master]
-    while {[llength $items] > $limit} {
+    set groups [median_groups $items $limit $span]
+    while {[llength $groups] > 1} {
         incr level
         set next {}
         set index 0
-        foreach group [median_groups $items $limit] {
+        foreach group $groups {
             set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 0 }]] / double([llength $group]))}]
             set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / double([llength $group]))}]
             # Buffer and branch net get distinct names: netlist readers such
@@ -116,7 +123,7 @@ proc build_fanout_tree {net buffer_master max_fanout trunk_master trunk_fanout} 
             [$buffer findITerm Y] connect $branch
             set input [$buffer findITerm A]
             $input connect $net
-            if {$level == 1} {
+            if {$level == 1 || $keep_trunk} {
                 lappend kept $buffer $branch
             }
             lappend next [list $x $y $input]
@@ -128,9 +135,11 @@ proc build_fanout_tree {net buffer_master max_fanout trunk_master trunk_fanout} 
         # stronger buffers keep their slew in bounds.
         set limit $trunk_fanout
         set master [[ord::get_db] findMaster $trunk_master]
+        set groups [median_groups $items $limit]
     }
+    set upper [expr {$keep_trunk ? "kept from" : "left to"}]
     foreach object $kept {
         $object setDoNotTouch 1
     }
-    puts "fanout tree: $net_name drives $sinks sinks through $level levels of $buffer_master and $trunk_master ($buffers buffers, at most $max_fanout and $trunk_fanout loads) in place of $removed buffers"
+    puts "fanout tree: $net_name drives $sinks sinks through $level levels of $buffer_master and $trunk_master ($buffers buffers, at most $max_fanout loads within $leaf_span um and $trunk_fanout above, upper levels $upper the repairs) in place of $removed buffers"
 }

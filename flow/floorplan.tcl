@@ -81,6 +81,17 @@ if {$design eq "oau_slice"} {
         }
     }
     set row_top [expr {$margin + $macro_h}]
+
+    # BEHIND THE NOTCH'S MACROS
+    # Above the notch, up to the row's top, stand the backs of the two
+    # register files beside it. Global placement spilled the input drivers of
+    # the crowded pair east of the notch there, behind that macro's back (56%
+    # of them), so the area is kept from global placement. Legalization and
+    # the clock tree's buffers may still use it.
+    set behind [lmap value [list [lindex $notch 0] [lindex $notch 3] [lindex $notch 2] [expr {$row_top + $macro_halo_y}]] \
+                    { expr {round($value * $dbu)} }]
+    [odb::dbBlockage_create $block {*}$behind] setSoft
+    puts "behind the notch's macros: soft placement blockage [lmap value $behind { expr {$value / double($dbu)} }]"
 } else {
     # The two ticket-queue macros face each other at the north edge, by the
     # reservation logic behind the shader pins.

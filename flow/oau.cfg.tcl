@@ -14,7 +14,6 @@ set slice_orientation R0
 
 # FLOORPLAN
 set utilization 0.0                      ;# no starting target for the top's own cells
-set top_margin 0.54                      ;# core inset, two rows
 
 # REGIONS
 # The top's logic stays in the east strip, the west column and the channels.
@@ -109,10 +108,6 @@ set late_repair_design 0
 # M9 straps 0.16 mV, and an M9 strap between bumps 50 um apart
 # J*10.8*0.25*50^2/8 = 3.35 mV: 4.6 mV (0.73%). The bumps' spacing is chip
 # integration's and dominates.
-set strap_pitch_m7 10.8
-set strap_width_m7 0.544
-set strap_spacing_m7 0.096
-set strap_offset_step 0.048             ;# um, the M5 track pitch
 set strap_pitch_m8 10.8
 set strap_pitch_m9 10.8
 
@@ -125,3 +120,6 @@ set scan_ring_chains {0}                ;# as the constraints time them
 set scan_bands columns
 set scan_zone_instances {^u_slice\d$}
 set place_density 0.65
+# The scan enable tree's upper levels span the die and are left to the
+# repairs, those on the global routes included (groute.tcl).
+set tree_keep_trunk 0

@@ -31,9 +31,12 @@ set min_routing_layer M2
 set max_routing_layer M6
 
 # POWER GRID
-# Same straps as the slice, for the same 1.0% budget; they take 7% of the M5
-# tracks that the record path's shifts need.
-set strap_pitch_m5 5.4
+# Same straps as the slice, for the same 1.0% budget. At an M5 pitch of 5.4
+# sign-off read 1.31% on VDD at the register files' clock buffer, which
+# stands between the two macros on rails fed only by the straps that fall
+# between their halos, as in the slice. The slice's pitch of 2.7 takes 14%
+# of the M5 tracks, where global routing used 32%.
+set strap_pitch_m5 2.7
 set strap_pitch_m6 8.64
 set macro_strap_pitch 2.16
 

@@ -248,3 +248,68 @@ proc cut_rows {box} {
         }
     }
 }
+
+# TOP GRID
+# The top's M7 straps land on the partitions' M6 supply pins, which stand
+# where the straps will cross them, so both levels take the straps' places
+# from here.
+set top_margin 0.54                      ;# the top's core inset, two rows
+set strap_pitch_m7 10.8
+set strap_width_m7 0.544
+set strap_spacing_m7 0.096
+set strap_offset_step 0.048             ;# um, the M5 track pitch
+
+# A strap's via stack down to the top's rails fills M3 to M6 beside it, and
+# where it stood 0.4 um from the slices' west edge it blocked their pins on
+# M4 and M6 (1,596 router violations along that edge). The M7 offset is
+# therefore the one that keeps every strap pair farthest from the
+# partitions' east and west edges, with one pair inside the west margin for
+# the shader ports' buffers. A pair's offset is that of its VSS strap's
+# centre from the core's west edge; the VDD strap stands one width and
+# spacing east of it.
+proc top_strap_offset {stack} {
+    global top_margin strap_pitch_m7 strap_width_m7 strap_spacing_m7 strap_offset_step
+    set core_x0 $top_margin
+    set core_x1 [expr {[lindex [dict get $stack die] 2] - $top_margin}]
+    set edges {}
+    foreach box [concat [dict get $stack slices] [list [dict get $stack intake]]] {
+        lappend edges [lindex $box 0] [lindex $box 2]
+    }
+    set margin_x1 [tcl::mathfunc::min {*}$edges]
+    set half [expr {$strap_width_m7 / 2.0}]
+    set pair_width [expr {2 * $strap_width_m7 + $strap_spacing_m7}]
+    set best_clearance -1.0
+    set best_offset {}
+    for {set step 0} {$step * $strap_offset_step < $strap_pitch_m7} {incr step} {
+        set offset [expr {$step * $strap_offset_step}]
+        set clearance 1e9
+        set in_margin 0
+        for {set x [expr {$core_x0 + $offset - $half}]} {$x + $pair_width <= $core_x1} {set x [expr {$x + $strap_pitch_m7}]} {
+            set x_end [expr {$x + $pair_width}]
+            foreach edge $edges {
+                set gap [expr {$edge < $x ? $x - $edge : ($edge > $x_end ? $edge - $x_end : 0.0)}]
+                set clearance [expr {min($clearance, $gap)}]
+            }
+            if {$x_end <= $margin_x1} { set in_margin 1 }
+        }
+        if {$in_margin && $clearance > $best_clearance} {
+            set best_clearance $clearance
+            set best_offset $offset
+        }
+    }
+    if {$best_offset eq ""} { error "top grid: no M7 strap offset puts a pair in the west margin" }
+    return [list $best_offset $best_clearance]
+}
+
+# Centres of the top's M7 straps of one net, in die coordinates.
+proc top_strap_centres {stack net} {
+    global top_margin strap_pitch_m7 strap_width_m7 strap_spacing_m7
+    set x [expr {$top_margin + [lindex [top_strap_offset $stack] 0]}]
+    if {$net eq "VDD"} { set x [expr {$x + $strap_width_m7 + $strap_spacing_m7}] }
+    set x_end [expr {[lindex [dict get $stack die] 2] - $top_margin - $strap_width_m7 / 2.0}]
+    set centres {}
+    for {} {$x <= $x_end} {set x [expr {$x + $strap_pitch_m7}]} {
+        lappend centres [expr {round($x * 1000.0) / 1000.0}]
+    }
+    return $centres
+}

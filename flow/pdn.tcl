@@ -39,43 +39,23 @@ if {$design ne "oau"} {
     # rails to M7 too: with the default pitch sign-off read 26,002 V6
     # spacing faults in them), and straps of 1.6 um
     # along the whole die need 1.0 um to their neighbours on M8 and M9.
-    #
-    # A strap's via stack down to the rails fills M3 to M6 beside it, and
-    # where it stood 0.4 um from the slices' west edge it blocked their pins
-    # on M4 and M6 (1,596 router violations along that edge). The M7 offset
-    # is therefore the one that keeps every strap pair farthest from the
-    # partitions' east and west edges, with one pair inside the west margin
-    # for the shader ports' buffers.
-    set core [$block getCoreArea]
-    set core_x0 [expr {[$core xMin] / double($dbu)}]
-    set core_x1 [expr {[$core xMax] / double($dbu)}]
-    set edges {}
+    # The M7 straps stand where the partitions' supply pins expect them.
+    source $build_dir/outline/outline.tcl
+    set stack [stack_geometry {*}$oau_slice_die {*}$oau_intake_die]
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
-        lappend edges [expr {[[$inst getBBox] xMin] / double($dbu)}] [expr {[[$inst getBBox] xMax] / double($dbu)}]
-    }
-    set margin_x1 [tcl::mathfunc::min {*}$edges]
-    set pair_width [expr {2 * $strap_width_m7 + $strap_spacing_m7}]
-    set best_clearance -1.0
-    for {set step 0} {$step * $strap_offset_step < $strap_pitch_m7} {incr step} {
-        set offset [expr {$step * $strap_offset_step}]
-        set clearance 1e9
-        set in_margin 0
-        for {set x [expr {$core_x0 + $offset}]} {$x + $pair_width <= $core_x1} {set x [expr {$x + $strap_pitch_m7}]} {
-            set x_end [expr {$x + $pair_width}]
-            foreach edge $edges {
-                set gap [expr {$edge < $x ? $x - $edge : ($edge > $x_end ? $edge - $x_end : 0.0)}]
-                set clearance [expr {min($clearance, $gap)}]
-            }
-            if {$x_end <= $margin_x1} { set in_margin 1 }
+        set name [$inst getName]
+        if {[regexp $slice_instance_pattern $name -> index]} {
+            set box [lindex [dict get $stack slices] $index]
+        } else {
+            set box [dict get $stack intake]
         }
-        if {$in_margin && $clearance > $best_clearance} {
-            set best_clearance $clearance
-            set strap_offset_m7 $offset
+        if {abs([[$inst getBBox] xMin] / double($dbu) - [lindex $box 0]) > 0.001} {
+            error "pdn: $name stands at x [expr {[[$inst getBBox] xMin] / double($dbu)}], not at [lindex $box 0] as the top grid assumes"
         }
     }
-    if {$best_clearance < 0} { error "pdn: no M7 strap offset puts a pair in the west margin" }
-    puts [format "pdn: M7 straps at offset %.3f um, %.2f um clear of the partitions' edges" $strap_offset_m7 $best_clearance]
+    lassign [top_strap_offset $stack] strap_offset_m7 clearance
+    puts [format "pdn: M7 straps at offset %.3f um, %.2f um clear of the partitions' edges" $strap_offset_m7 $clearance]
 
     define_pdn_grid -name core -voltage_domains CORE -pins M9
     add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -92,6 +72,88 @@ if {$design ne "oau"} {
     add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 }
 pdngen
+
+if {$design ne "oau"} {
+    # SUPPLY PIN LANDINGS
+    # Sign-off's drop analysis at the top feeds a partition's current into
+    # the centre of each of its supply pin shapes. Whole straps as pins put
+    # that centre up to 5 um of M6 (1.32 ohm/um) from the nearest M7 strap,
+    # which read 12% of drop at the slices. Each strap's pin is therefore
+    # cut into pieces, one centred on each top M7 strap of its net that will
+    # cross it; the rest of the strap stays a plain wire. A piece is at least
+    # one M7 strap wide, so that its via array is whole.
+    source $build_dir/outline/outline.tcl
+    set stack [stack_geometry {*}$oau_slice_die {*}$oau_intake_die]
+    if {$design eq "oau_slice"} {
+        set origin_x [lindex [lindex [dict get $stack slices] 0] 0]
+    } else {
+        set origin_x [lindex [dict get $stack intake] 0]
+    }
+    set half_pitch [expr {round($strap_pitch_m7 / 2.0 * $dbu)}]
+    set least_half [expr {round($strap_width_m7 / 2.0 * $dbu)}]
+    foreach net_name {VDD VSS} {
+        set net [$block findNet $net_name]
+        set landings [lmap centre [top_strap_centres $stack $net_name] { expr {round(($centre - $origin_x) * $dbu)} }]
+        foreach bterm [$net getBTerms] {
+            set straps {}
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    lappend straps [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+                odb::dbBPin_destroy $bpin
+            }
+            set pieces 0
+            foreach strap $straps {
+                lassign $strap layer x0 y0 x1 y1
+                set bpin [odb::dbBPin_create $bterm]
+                foreach x $landings {
+                    set half [expr {min($half_pitch, $x - $x0, $x1 - $x)}]
+                    if {$half < $least_half} continue
+                    odb::dbBox_create $bpin $layer [expr {$x - $half}] $y0 [expr {$x + $half}] $y1
+                    incr pieces
+                }
+                if {[llength [$bpin getBoxes]] == 0} {
+                    error "pdn: no top M7 strap of $net_name crosses the pin at [expr {$x0 / double($dbu)}] to [expr {$x1 / double($dbu)}] um, y [expr {$y0 / double($dbu)}] um"
+                }
+                $bpin setPlacementStatus FIRM
+            }
+            puts "pdn: $net_name pins cut into $pieces pieces on [llength $straps] straps, centred on the top's M7 straps"
+        }
+    }
+} else {
+    # LANDINGS
+    # Every piece of a partition's supply pins must lie under an M7 strap of
+    # its net, centred.
+    foreach net_name {VDD VSS} {
+        set centres {}
+        foreach wire [[$block findNet $net_name] getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+                dict set centres [expr {([$box xMin] + [$box xMax]) / 2}] 1
+            }
+        }
+        set landed 0
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            set transform [$inst getTransform]
+            foreach mterm [[$inst getMaster] getMTerms] {
+                if {[$mterm getName] ne $net_name} continue
+                foreach mpin [$mterm getMPins] {
+                    foreach geometry [$mpin getGeometry] {
+                        set rect [$geometry getBox]
+                        $transform apply $rect
+                        set centre [expr {([$rect xMin] + [$rect xMax]) / 2}]
+                        if {![dict exists $centres $centre]} {
+                            error "pdn: the $net_name pin of [$inst getName] centred at x [expr {$centre / double($dbu)}] um has no M7 strap of its net over its centre"
+                        }
+                        incr landed
+                    }
+                }
+            }
+        }
+        puts "pdn: $landed $net_name pin pieces of the partitions centred under M7 straps"
+    }
+}
 
 # CHECKS
 foreach net {VDD VSS} {

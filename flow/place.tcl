@@ -80,7 +80,7 @@ source $flow_dir/scan_stitch.tcl
 # place instead; the repairs below buffer its root net from the port, for
 # which the case is lifted while they run.
 source $flow_dir/fanout_tree.tcl
-build_fanout_tree [[$block findBTerm scan_en] getNet] $tree_buffer $tree_fanout $tree_trunk_buffer $tree_trunk_fanout
+build_fanout_tree [[$block findBTerm scan_en] getNet] $tree_buffer $tree_fanout $tree_leaf_span $tree_trunk_buffer $tree_trunk_fanout $tree_keep_trunk
 join_regions
 global_placement -incremental -density $place_density
 

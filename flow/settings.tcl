@@ -33,8 +33,10 @@ set scan_sync_first_stage {(^|\.)meta(\\?\[|\$|$)}   ;# the first flop of oau_sy
 set scan_out_buffer BUFx2_ASAP7_75t_R
 set tree_buffer BUFx4_ASAP7_75t_R        ;# scan_en tree
 set tree_fanout 16
+set tree_leaf_span 50.0                  ;# um, half the perimeter of a leaf's sinks
 set tree_trunk_buffer BUFx12f_ASAP7_75t_R ;# scan_en tree above the leaves
 set tree_trunk_fanout 6
+set tree_keep_trunk 1                    ;# upper levels kept from the repairs
 
 # CLOCK TREE
 # Skew within the ports' 30 ps window at sign-off. The first Vt named gives
