@@ -139,6 +139,7 @@ proc clock_buffer {name master x y input} {
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
+    assign_ndr -ndr $::trunk_rule -net [$output getName]
     fix_in_place $inst $x $y
     [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $output
@@ -213,6 +214,14 @@ proc clock_arrival {pin clock corner} {
 }
 
 # TRUNKS
+# The trunk's nets take double spacing, as the tree builder gives its own
+# upper nets. At the default spacing the spine in the west channel and the
+# trunk in the channel between the slices ran beside the partitions' buses
+# and took up to 8 fF a segment more than estimated, so the fourth slice and
+# the descriptor stage were clocked 25 and 27 ps later than estimated after
+# routing. At double spacing they were 12 and 17 ps later.
+set trunk_rule clock_trunk
+create_ndr -name $trunk_rule -spacing *2
 set trunk_buffers 0
 set pad_index 0
 set register_nets {}
@@ -403,6 +412,15 @@ detailed_placement
 # nearest whole number of pads, at the delay that a pad took in the round
 # before. A target that followed the latest branch crept up by a pad's
 # overshoot each round, from 603 to 673 ps.
+#
+# The clock tree stage prices the register trees' wires on M5 by set_wire_rc,
+# which also drops the extraction forecast for every other net, and the trunk
+# was then priced by the platform's flat layer values: a 90 um segment on M6
+# at 15 fF where extraction read 10.6, 64 ps a segment against 48. The east
+# strip's registers, balanced behind four such segments, came 61 ps before
+# the partitions' registers after routing. The balance reads the extraction
+# forecast again, and so does the rest of the stage.
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
