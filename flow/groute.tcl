@@ -56,15 +56,13 @@ if {$late_repair_design} {
     set held {}
     foreach net [$block getNets] {
         if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [string match scan_en* [$net getName]]} continue
-        $net setDoNotTouch 1
-        lappend held $net
+        lappend held [$net getName]
     }
+    set_dont_touch $held
     unset_case_analysis [get_ports scan_en]
     repair_design
     set_case_analysis 0 [get_ports scan_en]
-    foreach net $held {
-        $net setDoNotTouch 0
-    }
+    unset_dont_touch $held
 }
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_delay_cells
