@@ -47,3 +47,6 @@ signoff-2,oau_slice,sign-off,8b53040,18280,2928.7,-8.0,-11.9,3.8,,0,top_route.rs
 signoff-2,oau_intake,sign-off,8b53040,82476,13195.7,19.0,0,11.2,,0,top_route.rst
 signoff-2,oau,sign-off,8b53040,35199,4752.3,-81.9,-1744.0,5.0,,0,top_route.rst
 flat-1,oau,flat timing,8b53040,,,-88.2,-18111.0,5.4,,,top_route.rst
+trunk-1,oau,route,87522d0,38686,4649.4,-35.6,-61.2,10.9,,0,top_clock_balance.rst
+flat-2,oau,flat timing,87522d0,,,-49.0,-2456.1,5.4,,,top_clock_balance.rst
+signoff-t1,oau,sign-off timing only,87522d0,,,-35.3,-71.3,11.1,,,top_clock_balance.rst
