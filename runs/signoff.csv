@@ -24,19 +24,19 @@ oau_intake,bench_l2_lines_per_kcycle,1000
 oau_intake,bench_line_release_cycles,9
 oau_intake,bench_record_beats_per_kcycle,1000
 oau_intake,bench_rsv_hit_cycles,4
-oau_intake,cell_area_um2,13195.7
+oau_intake,cell_area_um2,13199.9
 oau_intake,core_area_um2,19599.7
 oau_intake,die_area_um2,20288.4
 oau_intake,excepted_endpoints,364
 oau_intake,exceptions,14
-oau_intake,hold_slack_ns,0.01116
+oau_intake,hold_slack_ns,0.00675
 oau_intake,max_delays_ns,0.74
 oau_intake,period_ns,0.7407
-oau_intake,power_mw,67.9074
-oau_intake,setup_slack_ns,0.019003
+oau_intake,power_mw,67.4138
+oau_intake,setup_slack_ns,0.004458
 oau_intake,synth_cells,68780
 oau_intake,timed_endpoints,121200
-oau_intake,wire_length_um,546388
+oau_intake,wire_length_um,549721
 oau_slice,bench_bist_cycles,3589
 oau_slice,bench_interleaved_lines_per_kcycle,1000
 oau_slice,bench_l2_lines_per_kcycle,1000
