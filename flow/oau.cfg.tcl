@@ -86,6 +86,14 @@ set trunk_pad_overshoot 0.5              ;# share of a pad that a branch may pas
 set trunk_samples 200                    ;# registers a tree's mean is taken over
 set trunk_rounds 6
 
+# The tail stage stands in the channel in front of the intake, where the
+# intake's tail reaches it with 110 ps to spare, and its path on to the
+# find-first in the east strip runs 250 um and a deep cone. It was clocked
+# 105 ps after the find-first and missed by 36 ps, so its registers hang
+# two levels up the channel's tree.
+set early_registers {{^u_tail_stage\.} 2}
+set early_leaf_span 40.0                 ;# um, the reach of one such leaf
+
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M7

@@ -491,3 +491,75 @@ foreach clock $trunk_clocks {
         puts [format "balance fast %s %s: %.1f ps" $clock $name $arrival]
     }
 }
+
+# EARLY REGISTERS
+# A register stage that launches far across the die, and whose own inputs
+# have time to spare, takes a leaf of its own some levels up its tree, so it
+# is clocked earlier than the rest of its branch.
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    error "early registers: clock net [$net getName] has no driving cell"
+}
+
+set early_index 0
+foreach {pattern levels} $early_registers {
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {![regexp $pattern [$inst getName]]} continue
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        for {set level 0} {$level < $levels} {incr level} {
+            set net [[[clock_driver $net] findITerm A] getNet]
+        }
+        lassign [um_xy $iterm] x y
+        dict lappend leaves [$net getName] [list $x $y $iterm]
+    }
+    if {![dict size $leaves]} { error "early registers: nothing matches $pattern" }
+
+    # One leaf for each cluster of registers within a span, from west to
+    # east: the placer spread the tail stage's registers over 160 um of
+    # its channel, and one leaf for all of them had 59 ps of slew.
+    set clusters {}
+    dict for {parent sinks} $leaves {
+        set cluster {}
+        foreach sink [lsort -real -index 0 $sinks] {
+            lassign $sink x y iterm
+            if {[llength $cluster] && ($x - [lindex $cluster 0 0] > $early_leaf_span
+                                       || abs($y - [lindex $cluster 0 1]) > $early_leaf_span)} {
+                lappend clusters $parent [lmap entry $cluster { lindex $entry 2 }]
+                set cluster {}
+            }
+            lappend cluster $sink
+        }
+        lappend clusters $parent [lmap entry $cluster { lindex $entry 2 }]
+    }
+    foreach {parent iterms} $clusters {
+        set first [[lindex $iterms 0] getNet]
+        set master [[clock_driver $first] getMaster]
+        set xs [lmap iterm $iterms { lindex [um_xy $iterm] 0 }]
+        set ys [lmap iterm $iterms { lindex [um_xy $iterm] 1 }]
+        set name clkbuf_early_[incr early_index]
+        set buffer [odb::dbInst_create $block $master $name]
+        set leaf [odb::dbNet_create $block ${name}_net]
+        $leaf setSigType CLOCK
+        $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs] * $dbu)}] \
+            [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys] * $dbu)}]
+        $buffer setPlacementStatus PLACED
+        set group [[[lindex $iterms 0] getInst] getGroup]
+        if {$group ne "NULL"} { $group addInst $buffer }
+        [$buffer findITerm A] connect [$block findNet $parent]
+        [$buffer findITerm Y] connect $leaf
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $leaf
+        }
+        puts "early registers: [llength $iterms] of $pattern on $name, from $parent"
+    }
+}
+if {[llength $early_registers]} {
+    detailed_placement
+    estimate_parasitics -placement
+}
