@@ -46,6 +46,35 @@ set timing_missed [expr {[dict get $before setup] < $setup_margin || [dict get $
                          || [dict get $before limits] > 0}]
 if {$timing_missed} {
     global_route -start_incremental
+
+    # SURPLUS DELAY CELLS
+    # Hold repair on the estimates can leave delay cells on a path that
+    # misses setup once extracted, where hold is met by far more than the
+    # cell takes at the fast corner, and setup repair does not take them
+    # out. Each is removed while the hold slack behind it, less its own fast
+    # delay, stays a guard above the hold margin.
+    if {$eco_trim_delay_cells} {
+        set trimmed 0
+        set candidates [lsort -real -index 0 [lmap inst [get_cells -filter "ref_name =~ HB*"] {
+            list [get_property [get_pins -of_objects $inst -filter "direction == output"] slack_max] [get_full_name $inst]
+        }]]
+        foreach entry $candidates {
+            set name [lindex $entry 1]
+            set output [get_pins $name/Y]
+            set input [get_pins $name/A]
+            if {[get_property $output slack_max] >= $setup_margin} continue
+            set delay 0.0
+            foreach edge {rise fall} {
+                set delay [expr {max($delay, [get_property $output arrival_min_$edge] - [get_property $input arrival_min_$edge])}]
+            }
+            set hold [get_property $output slack_min]
+            if {$hold - $delay < $hold_margin + $eco_trim_guard} continue
+            remove_buffers [list $name]
+            incr trimmed
+        }
+        puts "eco $eco_mode: $trimmed delay cells removed from paths that miss setup"
+    }
+
     if {$late_repair_design} {
         unset_case_analysis [get_ports scan_en]
         repair_design

@@ -106,6 +106,11 @@ set max_routing_layer M7
 # slew and load after its clock tree only.
 set late_repair_design 0
 
+# Hold repair before routing left two delay cells (112 ps) on each of the
+# intake's response outputs, which then missed setup by 28 ps at their
+# ports and met hold by 75 ps. The ECO takes such cells out.
+set eco_trim_delay_cells 1
+
 # POWER GRID
 # Static drop budget: 1.5% of 0.63 V, 9.45 mV, from the M9 pins down to the
 # partitions' M6 pins and the top's rails. At 2.5 W/mm2 over the die

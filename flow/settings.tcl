@@ -52,6 +52,8 @@ set setup_margin 5.0                     ;# ps
 set late_repair_design 1                ;# slew and load repair again on the global and detailed routes
 set hold_margin 5.0                      ;# ps
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set eco_trim_delay_cells 0               ;# ECO takes surplus delay cells off paths that miss setup
+set eco_trim_guard 10.0                  ;# ps of hold kept above the margin where it does
 
 # ROUTING
 # Clock nets stay off M2 and M3, where the cells' pins crowd. Layer
