@@ -74,6 +74,12 @@ set clock_south_pins {clk}
 set clock_pin_span {20.0 26.0}           ;# um east of the slices' west edge
 set top_scan_west 2                      ;# the top's own chains whose ports face the west column
 
+# The shader ports have 30 ps at the top beyond their 370 ps outside
+# delay into the intake, and 110 ps out of it, which the clock's derates
+# and the port buffer share. An LVT BUFx3 takes 20 ps less than the RVT
+# BUFx2 into a port's load and 10 ps less into an intake pin.
+set port_buffer BUFx3_ASAP7_75t_L
+
 # CLOCK TRUNKS
 # Repeaters on the trunk every 90 um keep its slew near that of the
 # tree's own buffers. A pad is one small buffer beside the driver it delays.
