@@ -44,15 +44,17 @@ puts "eco $eco_mode: before [format {setup %.1f ps, hold %.1f ps, %d limit viola
 # wires.
 set timing_missed [expr {[dict get $before setup] < $setup_margin || [dict get $before hold] < $hold_margin
                          || [dict get $before limits] > 0}]
-if {$timing_missed} {
+set repaired [expr {$timing_missed || $eco_trim_delay_cells}]
+if {$repaired} {
     global_route -start_incremental
 
     # SURPLUS DELAY CELLS
     # Hold repair on the estimates can leave delay cells on a path that
-    # misses setup once extracted, where hold is met by far more than the
-    # cell takes at the fast corner, and setup repair does not take them
-    # out. Each is removed while the hold slack behind it, less its own fast
-    # delay, stays a guard above the hold margin.
+    # misses setup once extracted, or keeps less than eco_trim_below, where
+    # hold is met by far more than the cell takes at the fast corner, and
+    # setup repair does not take them out. Each is removed while the hold
+    # slack behind it, less its own fast delay, stays a guard above the hold
+    # margin.
     if {$eco_trim_delay_cells} {
         set trimmed 0
         set candidates [lsort -real -index 0 [lmap inst [get_cells -filter "ref_name =~ HB*"] {
@@ -62,7 +64,7 @@ if {$timing_missed} {
             set name [lindex $entry 1]
             set output [get_pins $name/Y]
             set input [get_pins $name/A]
-            if {[get_property $output slack_max] >= $setup_margin} continue
+            if {[get_property $output slack_max] >= $eco_trim_below} continue
             set delay 0.0
             foreach edge {rise fall} {
                 set delay [expr {max($delay, [get_property $output arrival_min_$edge] - [get_property $input arrival_min_$edge])}]
@@ -72,7 +74,7 @@ if {$timing_missed} {
             remove_buffers [list $name]
             incr trimmed
         }
-        puts "eco $eco_mode: $trimmed delay cells removed from paths that miss setup"
+        puts "eco $eco_mode: $trimmed delay cells removed from paths under [format %.1f $eco_trim_below] ps of setup slack"
     }
 
     if {$late_repair_design} {
@@ -82,7 +84,14 @@ if {$timing_missed} {
     }
     repair_timing -setup -setup_margin $setup_margin
     unset_dont_use $hold_delay_cells
-    repair_timing -hold -hold_margin $hold_margin
+    # Hold repair also pads ends that meet the margin narrowly, which put
+    # back 62 of the delay cells just removed (setup-3), so where cells are
+    # removed it repairs only the ends that miss.
+    if {$eco_trim_delay_cells} {
+        repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+    } else {
+        repair_timing -hold -hold_margin $hold_margin
+    }
     set_dont_use $hold_delay_cells
     join_regions
     detailed_placement
@@ -92,7 +101,7 @@ if {$timing_missed} {
 }
 
 # ROUTING RULES
-if {$timing_missed || [dict get $before rules] > 0} {
+if {$repaired || [dict get $before rules] > 0} {
     detailed_route -output_drc $layout_dir/$eco_output.drc.rpt -droute_end_iter $route_iterations -verbose 1
 }
 

@@ -114,8 +114,13 @@ set late_repair_design 0
 
 # Hold repair before routing left two delay cells (112 ps) on each of the
 # intake's response outputs, which then missed setup by 28 ps at their
-# ports and met hold by 75 ps. The ECO takes such cells out.
+# ports and met hold by 75 ps. The ECO takes such cells out. Flat timing
+# across both levels read the shader inputs into the intake 18 ps below
+# this level's timing on the partitions' views (setup-2), and one delay cell
+# (32 ps) stood on each of the worst, so the ECO also takes them off paths
+# that keep less than 25 ps.
 set eco_trim_delay_cells 1
+set eco_trim_below 25.0
 
 # POWER GRID
 # Static drop budget: 1.5% of 0.63 V, 9.45 mV, from the M9 pins down to the

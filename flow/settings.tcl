@@ -57,6 +57,7 @@ set hold_margin 5.0                      ;# ps
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set eco_trim_delay_cells 0               ;# ECO takes surplus delay cells off paths that miss setup
 set eco_trim_guard 10.0                  ;# ps of hold kept above the margin where it does
+set eco_trim_below $setup_margin         ;# ps of setup slack that makes a path's delay cells candidates
 
 # ROUTING
 # Clock nets stay off M2 and M3, where the cells' pins crowd. Layer
