@@ -9,6 +9,7 @@ source $flow_dir/regions.tcl
 # Every port that switches meets a buffer first, so the level's pins see
 # one known load and drive. Ports held constant by the constraints and the
 # clocks are left out; scan_en already has its tree.
+set port_buffer BUFx2_ASAP7_75t_R
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 join_regions
 detailed_placement

@@ -76,9 +76,12 @@ set top_scan_west 2                      ;# the top's own chains whose ports fac
 
 # The shader ports have 30 ps at the top beyond their 370 ps outside
 # delay into the intake, and 110 ps out of it, which the clock's derates
-# and the port buffer share. An LVT BUFx3 takes 20 ps less than the RVT
-# BUFx2 into a port's load and 10 ps less into an intake pin.
-set port_buffer BUFx3_ASAP7_75t_L
+# and the port buffer share. Their buffers, which stand at the pins, are
+# LVT BUFx3, 20 ps faster than the RVT BUFx2 into a port's load and 10 ps
+# into an intake pin. As the buffer of every port, they made the east
+# strip's tree 13 ps later, and its L2 registers read 41 ps after the mean
+# (setup-4).
+set west_port_buffer BUFx3_ASAP7_75t_L
 
 # CLOCK TRUNKS
 # Repeaters on the trunk every 90 um keep its slew near that of the

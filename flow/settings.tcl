@@ -38,9 +38,6 @@ set tree_trunk_buffer BUFx12f_ASAP7_75t_R ;# scan_en tree above the leaves
 set tree_trunk_fanout 6
 set tree_keep_trunk 1                    ;# upper levels kept from the repairs
 
-# PORTS
-set port_buffer BUFx2_ASAP7_75t_R
-
 # CLOCK TREE
 # Skew within the ports' 30 ps window at sign-off. The first Vt named gives
 # the tree's buffers, as the flops are RVT.

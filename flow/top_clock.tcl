@@ -126,6 +126,7 @@ foreach bterm [$block getBTerms] {
     if {![string match BUF* [[$inst getMaster] getName]] || [$inst getGroup] ne "NULL"} continue
     set box [[lindex [$bterm getBPins] 0] getBBox]
     if {[$box xMax] > [[$intake getBBox] xMin]} continue
+    $inst swapMaster [[ord::get_db] findMaster $west_port_buffer]
     set x [expr {min(max([$box xCenter], [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax]) / double($dbu)}]
     set y [expr {min(max([$box yCenter], [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax]) / double($dbu)}]
     fix_in_place $inst $x $y
