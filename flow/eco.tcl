@@ -84,9 +84,9 @@ if {$repaired} {
     }
     repair_timing -setup -setup_margin $setup_margin
     unset_dont_use $hold_delay_cells
-    # Hold repair also pads ends that meet the margin narrowly, which put
-    # back 62 of the delay cells just removed (setup-3), so where cells are
-    # removed it repairs only the ends that miss.
+    # Hold repair also pads ends that meet the margin narrowly, and after
+    # 187 delay cells were removed it added 128 (setup-3), so where cells
+    # are removed it repairs only the ends that miss.
     if {$eco_trim_delay_cells} {
         repair_timing -hold -hold_margin $hold_margin -hold_missed_only
     } else {

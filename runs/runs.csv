@@ -50,3 +50,10 @@ flat-1,oau,flat timing,8b53040,,,-88.2,-18111.0,5.4,,,top_route.rst
 trunk-1,oau,route,87522d0,38686,4649.4,-35.6,-61.2,10.9,,0,top_clock_balance.rst
 flat-2,oau,flat timing,87522d0,,,-49.0,-2456.1,5.4,,,top_clock_balance.rst
 signoff-t1,oau,sign-off timing only,87522d0,,,-35.3,-71.3,11.1,,,top_clock_balance.rst
+setup-1,oau,route,7933695,39412,4765.2,-12.0,-137.3,7.0,,0,top_setup.rst
+setup-2,oau,route,50364df,40665,4871.0,5.4,0,10.0,,0,top_setup.rst
+flat-3,oau,flat timing,50364df,,,-13.0,-358.0,5.3,,,top_setup.rst
+setup-4,oau,route,1c41861,40442,4857.9,12.1,0,10.0,,0,top_setup.rst
+flat-4,oau,flat timing,1c41861,,,-5.8,-29.6,5.3,,,top_setup.rst
+setup-5,oau,route,c6f5c45,39691,4800.9,0.8,0,7.7,,0,top_setup.rst
+flat-5,oau,flat timing,c6f5c45,,,0.3,0,4.3,,,top_setup.rst
