@@ -137,12 +137,6 @@ set eco_trim_below 25.0
 # integration's and dominates.
 set strap_pitch_m8 10.8
 set strap_pitch_m9 10.8
-# The rails under the top's own cells are fed through M5 straps, as in the
-# partitions, not by one via stack at each M7 strap: with stacks every
-# 10.8 um sign-off read 2.07% at two clock leaf buffers in the east strip,
-# 318 uA through one stack.
-set top_strap_pitch_m5 2.7
-set top_strap_band_m5 1.5               ;# um each side of a partition's east and west edges
 
 # PLACEMENT
 # Scan chains run north and back in columns, the way that the top routes

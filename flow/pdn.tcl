@@ -64,40 +64,14 @@ if {$design ne "oau"} {
     add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch $strap_pitch_m8 -offset 2.0 -extend_to_boundary
     add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $strap_pitch_m9 -offset 2.0 -extend_to_boundary
     add_pdn_connect -grid core -layers {M1 M2}
-    if {[info exists top_strap_pitch_m5]} {
-        add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $top_strap_pitch_m5 -offset 2.0
-        add_pdn_connect -grid core -layers {M2 M5}
-        add_pdn_connect -grid core -layers {M5 M7} -cut_pitch {0.078 0.078}
-    } else {
-        add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078}
-    }
+    add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078}
     add_pdn_connect -grid core -layers {M7 M8}
     add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
     define_pdn_grid -name partitions -macro -instances $partition_instances -voltage_domains CORE
     add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
-
-    # M5 straps and their via stacks stay out of a band along each
-    # partition's east and west edges, where its pins take M4 and M6.
-    set bands {}
-    if {[info exists top_strap_pitch_m5]} {
-        set m5 [[ord::get_db_tech] findLayer M5]
-        set band [expr {round($top_strap_band_m5 * $dbu)}]
-        foreach inst [$block getInsts] {
-            if {![[$inst getMaster] isBlock]} continue
-            set box [$inst getBBox]
-            foreach x [list [$box xMin] [$box xMax]] {
-                lappend bands [odb::dbObstruction_create $block $m5 [expr {$x - $band}] [$box yMin] [expr {$x + $band}] [$box yMax]]
-            }
-        }
-    }
 }
 pdngen
-if {[info exists bands]} {
-    foreach obstruction $bands {
-        odb::dbObstruction_destroy $obstruction
-    }
-}
 
 if {$design ne "oau"} {
     # SUPPLY PIN LANDINGS
