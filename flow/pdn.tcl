@@ -157,7 +157,9 @@ if {$design ne "oau"} {
 
 # CHECKS
 foreach net {VDD VSS} {
-    check_power_grid -net $net
+    if {![check_power_grid -net $net]} {
+        error "pdn: shapes of $net are not connected to its grid"
+    }
 }
 
 write_db $layout_dir/3_pdn.odb
