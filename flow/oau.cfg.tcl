@@ -93,7 +93,6 @@ set trunk_spacing 90.0                   ;# um
 set trunk_pad_estimate 33.0              ;# ps a pad at the slow corner (cts-2), until measured
 set trunk_pad_overshoot 0.5              ;# share of a pad that a branch may pass the target
 set trunk_samples 200                    ;# registers a tree's mean is taken over
-set clock_cluster_diameter 30.0            ;# um, the span of a register tree's leaf
 set trunk_rounds 6
 
 # The tail stage stands in the channel in front of the intake, where the

@@ -365,12 +365,9 @@ detailed_placement
 # Balanced trees without skew on purpose: timing-driven, the builder skewed
 # the east strip's tree by 168 ps, and hold repair then padded the L2 inputs
 # with 300 ps of delay cells. The balance below needs each tree's registers
-# to arrive together. A leaf's sinks lie within clock_cluster_diameter: in
-# the narrow east strip a leaf of 24 registers spanned 56 um and reached
-# 66.9 ps of clock slew at the typical corner, against 60 ps.
+# to arrive together.
 clock_tree_synthesis -clk_nets $register_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_diameter -no_timing -no_tree_balance
+    -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size -no_timing -no_tree_balance
 join_regions
 
 # The regions are fences, so a tree buffer outside their groups was pushed
