@@ -57,3 +57,8 @@ setup-4,oau,route,1c41861,40442,4857.9,12.1,0,10.0,,0,top_setup.rst
 flat-4,oau,flat timing,1c41861,,,-5.8,-29.6,5.3,,,top_setup.rst
 setup-5,oau,route,c6f5c45,39691,4800.9,0.8,0,7.7,,0,top_setup.rst
 flat-5,oau,flat timing,c6f5c45,,,0.3,0,4.3,,,top_setup.rst
+route-12,oau_slice,route,e65fea8,21041,3009.2,6.2,0,10.5,0,0,route_12.rst
+route-12,oau_intake,route,e65fea8,86103,13298.5,5.6,0,12.3,0,0,route_12.rst
+route-12,oau,route,bf2a1da,,,-35.7,-957.8,7.2,0,0,route_12.rst
+signoff-3,oau_slice,sign-off,e65fea8,18204,2926.5,12.2,0,4.1,,0,route_12.rst
+signoff-3,oau_intake,sign-off,e65fea8,82722,13199.9,4.5,0,6.8,,0,route_12.rst
