@@ -96,5 +96,6 @@ every       router violations           0           0
 
 The whole sign-off of both partitions passes on route-12 (SIGNOFF PASS
 oau_slice, SIGNOFF PASS oau_intake). The intake's setup slack fell from
-+19.0 to +4.5 ps, on the record inputs (``rec_wave[7]``). The top's sign-off is recorded in the
-README's table.
++19.0 to +4.5 ps, on the record inputs (``rec_wave[7]``). The top's whole
+sign-off on its final layout stands in the run record of the top's setup
+closure.

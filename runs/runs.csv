@@ -62,3 +62,5 @@ route-12,oau_intake,route,e65fea8,86103,13298.5,5.6,0,12.3,0,0,route_12.rst
 route-12,oau,route,bf2a1da,,,-35.7,-957.8,7.2,0,0,route_12.rst
 signoff-3,oau_slice,sign-off,e65fea8,18204,2926.5,12.2,0,4.1,,0,route_12.rst
 signoff-3,oau_intake,sign-off,e65fea8,82722,13199.9,4.5,0,6.8,,0,route_12.rst
+flat-6,oau,flat timing,c6f5c45,,,0.3,0,4.3,,,top_setup.rst
+signoff-3,oau,sign-off,c6f5c45,33276,4613.9,-1.8,-1.8,1.5,,0,top_setup.rst

@@ -189,3 +189,28 @@ Not checked or not met
 - The GDS was streamed again from each run's DEF; the top's views and
   hand-off files were not rebuilt, and neither the full sign-off nor its
   drc ran.
+
+Whole sign-off on setup-5
+-------------------------
+
+We rebuilt setup-5 in the main build from the same code (the route-12
+partitions, their sign-off runs on the same GDS), wrote the top's views,
+and ran the top's whole sign-off (signoff-3):
+
+.. code-block:: text
+
+   SIGNOFF OPEN oau (not signed off): 26 passed; open: ir, slack, clocks
+     fail setup/func/SS: -0.00177 ns (at least 0), u_desc_stage.q[36]$_DFF_P_/QN to u_release.u_desc_queue.head_joins$_DFF_P_/D; 1 of 13870 endpoints miss
+     fail drop/VDD: 2.0859 % (at most 1.5), 14.6 mV at clkbuf_leaf_37_clk_east_registers (322.272, 96.39)
+     fail slew/func/TT: 66.897 ps (at most 60), u_fill_rsp_east.in_ready$_SDFFE_PP0P_/CLK; 45 of 5573 pins over
+     levels oau_intake pass; levels oau_slice pass
+
+Hold is +1.5 ps at the fast corner in shift mode and +4.4 ps in func.
+Sign-off's port skew is 23.5 ps against 37.0 ps. DRC, LVS, equivalence,
+crossings, gate simulation, coverage (99.5% of lines, 98.7% of branches),
+mutants (27 of 30, 17 of 20 in control logic) and the layout checks pass.
+
+A 30 um limit on the span of a register tree's leaf, meant for the clock
+slew, was tried on the same placement and taken back: sign-off then read
+-15.3 ps on 11 endpoints, the slew at 62.7 ps on 24 pins and the east fill
+response stage's port registers 42.8 ps from the mean.

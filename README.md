@@ -4,47 +4,46 @@ The ordered append unit (OAU) lets a GPU wave reserve space in an append buffer 
 
 ![The routed top level on the routed partitions](runs/oau_route.png)
 
-**Status: not signed off.** Every level is routed to GDS with no router violation, and `make handoff` gathers the hand-off views of every level. The RTL is frozen at commit 8cdcde2, and the partitions' port budgets measured on the routed top are written into their constraints (`doc/budgets.rst`). The top misses setup by 89.2 ps in the flow's report, and the slice misses sign-off's setup by 8.0 ps on two record inputs; these and every other miss stand in `signoff/pending` with their figures. The layout figures below come from run route-11 (every level rebuilt from synthesis at commit 8b53040; `runs/runs.csv` gives each run's commit) and sign-off's whole run of each level on it (signoff-2), and the bench and mutant figures from the same sign-off runs.
+**Status: the partitions are signed off; the top is not.** Every level is routed to GDS with no router violation, and `make handoff` gathers the hand-off views of every level. The slice and the intake pass their whole sign-off (SIGNOFF PASS oau_slice, SIGNOFF PASS oau_intake). The top misses sign-off's setup by 1.8 ps on one endpoint, its clock slew at the typical corner on 45 pins and its static drop share; flat timing across both levels passes in every mode. Every miss stands in `signoff/pending` with its figure. CI (`make ci` in a fresh clone with an empty HOME) passed all 22 steps on commit a1443fe, whose code and constraints are those of this landing. The RTL is frozen at commit 8cdcde2, and the partitions' port budgets measured on the routed top are written into their constraints (`doc/budgets.rst`). The partitions' figures below come from run route-12 and their whole sign-off on it (signoff-3), the top's from run setup-5 (the top of route-12 with the clock and ECO changes of `runs/top_setup.rst`, commit c6f5c45 in code) and its whole sign-off (signoff-3); `runs/runs.csv` gives each run's commit.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 740 ps at SS, 0.63 V, 100 C | slice +10.6 ps, intake +11.2 ps, top -89.2 ps (routed, extracted, functional mode, flow's report) | route-11 |
-| Sign-off slack | 0 ps in every mode and corner | slice -8.0 ps setup on 2 record inputs, +3.8 ps hold; intake +19.0 ps setup, +11.2 ps hold; top -81.9 ps setup on 71 of 13,870 endpoints (TNS -1.74 ns), +5.0 ps hold | signoff-2 |
-| Hold | 0 ps | slice +7.9 ps, intake +12.6 ps, top +9.1 ps (flow) | route-11 |
-| Flat timing across both levels | met in all three modes | setup -88.2 ps (TNS -18.1 ns) in func and bist, +491.7 ps in shift; hold +11.3, +5.4 and +5.4 ps | flat-1 |
-| Cells | about 290,000 as placed | 190,795 placed and routed (slice 18,280 in each of four copies, intake 82,476, top 35,199), 140,081 synthesized; `LANES` = 32, its largest value | route-11 |
+| Core clock | 740 ps at SS, 0.63 V, 100 C | slice +6.2 ps, intake +5.6 ps, top +0.8 ps (routed, extracted, functional mode, flow's report) | route-12, setup-5 |
+| Sign-off slack | 0 ps in every mode and corner | slice +12.2 ps setup, +4.1 ps hold; intake +4.5 ps setup, +6.8 ps hold; top -1.8 ps setup on 1 of 13,870 endpoints, +1.5 ps hold (shift mode) | signoff-3 |
+| Hold | 0 ps | slice +10.5 ps, intake +12.3 ps, top +7.7 ps (flow) | route-12, setup-5 |
+| Flat timing across both levels | met in all three modes | setup +0.3 ps in func and bist, +454.8 ps in shift; hold +7.7, +5.3 and +4.3 ps | flat-6 |
+| Cells | about 290,000 as placed | 188,814 placed and routed (slice 18,204 in each of four copies, intake 82,722, top 33,276), 139,894 logic cells synthesized; `LANES` = 32, its largest value | signoff-3 |
 | Macros | 66 | 66 | synth |
-| Starting utilization | 62% slices, 57% intake | 61.8% (the slice widened to its macro row), 57.0% | route-11 |
-| Die | rectangle 1.4:1 | 353.1 x 252.3 um | route-11 |
-| Router violations | 0 | 0 at every level | route-11 |
-| DRC and LVS | no class of error beyond a stock block's | no rule violation and LVS clean at every level | signoff-2 |
-| Static IR drop | 1.0% a partition, 1.5% at the top, 2.5% a rail | slice 0.53%, intake 1.31% (VDD) and 1.38% (VSS); top 12.0% (VDD) and 8.9% (VSS) | signoff-2 |
-| Port skew | sign-off's limit | slice 13.2 ps, intake 13.5 ps; top 38.2 ps at one register against 37.0 ps (sign-off); the top's L2 port registers lie 72 ps from the mean over both levels (timing-skew) | signoff-2 |
+| Starting utilization | 62% slices, 57% intake | 61.8% (the slice widened to its macro row), 56.9% | route-12 |
+| Die | rectangle 1.4:1 | 353.1 x 252.3 um | route-12 |
+| Router violations | 0 | 0 at every level | route-12, setup-5 |
+| DRC and LVS | no class of error beyond a stock block's | no rule violation and LVS clean at every level | signoff-3 |
+| Static IR drop | 1.0% a partition, 1.5% at the top, 2.5% a rail | slice 0.55% (VDD) and 0.53% (VSS), intake 0.65% and 0.67%; top 2.09% and 2.03%, at the east strip's clock leaf buffers | signoff-3 |
+| Port skew | sign-off's limit, and 30 ps by our own check | sign-off: slice 25.1 ps, intake 14.0 ps, top 23.5 ps, against 37.0 ps; our own check across both levels: the top's L2 write port registers 32.1 ps and its ring outputs 35.2 ps from the mean | signoff-3, timing-skew |
+| Clock slew | sign-off's limit | the partitions pass; the top reaches 66.9 ps against 60 ps at the typical corner on 45 clock pins of the east fill response stage | signoff-3 |
 | Record beats and L2 lines per kcycle | 1000 each | 1000 and 1000 (contiguous stream, not line-aligned) | bench, test=workload |
 | Reservation hit to response | 5 cycles | 4 | bench, test=workload |
 | Last write to release on L2 | 12 cycles | 9 (11 for 32 tickets of 4 bytes in one line, record 0 last) | bench, test=workload, test=records |
 | BIST of all 66 macros | 20,000 cycles | 3,589, all passing | bench, test=bist |
-| Scan chains | 1,000 flops at most | 944 at most, 62 chains (8 in each slice, 22 in the intake, 8 of the top's own) | route-11, scan check |
+| Scan chains | 1,000 flops at most | 944 at most, 62 chains (8 in each slice, 22 in the intake, 8 of the top's own) | route-12, scan check |
 | SLVT share | 25% at most | 0% at every level | timing-slvt |
-| Functional register file paths | 30 ps setup slack | slice 10.3 ps at 2 read address pins, intake 283.5 ps | timing-macro |
-| Equivalence of the layout netlists | proved | proved at every level | signoff-2, CI |
-| Coverage | 90% of lines and branches | slice 98.1% and 97.3%; intake 99.3% and 98.3%; top 99.5% and 98.7% | signoff-2 |
-| Mutants caught by the bench | 26 of 30, and 14 of 20 in control logic | slice 26 and 17; intake 30 and 18; top 27 and 17 | signoff-2 |
+| Functional register file paths | 30 ps setup slack | slice 59.3 ps (worst at a read enable pin), intake 231.9 ps | timing-macro |
+| Equivalence of the layout netlists | proved | proved at every level | signoff-3, CI |
+| Coverage | 90% of lines and branches | slice 98.1% and 97.3%; intake 99.3% and 98.3%; top 99.5% and 98.7% | signoff-3 |
+| Mutants caught by the bench | 26 of 30, and 14 of 20 in control logic | slice 26 and 17; intake 30 and 18; top 27 and 17 | signoff-3 |
 
 ## Open
 
-- The top misses setup (run signoff-2: -81.9 ps on 71 endpoints, TNS -1.74 ns; flat timing across both levels -88.2 ps). Its worst paths are the intake's descriptors into the descriptor queue, the shader inputs into the intake behind their hold cells, and the tail stage into the find-first. After routing the top's own registers reach their clock about 40 ps before the partitions' registers, while the trunk was balanced before routing (run record `runs/top_route.rst`).
-- The top's scan enable tree breaks the slew limit at 23 flops of the west fill request stage (469.8 ps against 320 ps), since the top repairs slew only before routing; the repair on its global routes added 3,000 buffers in the channels and lost 500 ps.
-- The slice misses sign-off's setup by 8.0 ps on two record inputs, where the flow reads +10.6 ps; the difference is not traced.
-- The intake's static drop is 1.31% (VDD) and 1.38% (VSS) at its register files' clock buffer, against the partition's share of 1.0%.
-- The top's static drop is 12.0% (VDD) and 8.9% (VSS) against its share of 1.5%, at the slices' supply pins; the same check passed on route-9, before the grid's via pitch change and the slices' new outline, and the cause is not traced.
-- One register of the top is 38.2 ps from the mean clock against sign-off's 37.0 ps, and the top's L2 port registers lie 72 ps from the mean over both levels against our own check's 30 ps.
-- Two read address pins of the slice's register files keep 10.3 ps of setup slack against the specification's 30 ps (own check, route-11).
+- The top misses sign-off's setup by 1.8 ps on one endpoint (`u_desc_stage.q[36]` into the descriptor queue's head), where the flow reads +9.6 ps; the difference is not traced. Flat timing across both levels passes (+0.3 ps).
+- One leaf of the top's east strip tree takes 24 registers across 56 um, and their clock slew at the typical corner is 66.9 ps against 60 ps (45 pins). A 30 um limit on a leaf's span cut the slew to 62.7 ps but cost 15 ps of setup and broke port skew, so it was taken back.
+- The top's static drop is 2.09% (VDD) and 2.03% (VSS) against its share of 1.5%, at clock leaf buffers in the east strip. The top's rails are fed only by one via stack at each M7 strap, 10.8 um apart. M5 straps alone cannot reach M7, which also runs north and south (a trial placed none and left the rails unconnected, `runs/route_12.rst` and the revert commit), so the fix is an M5 and M6 mesh as in the partitions, not yet built. The slices' pins, cut into landings under the M7 straps, no longer bind (12.0% on route-11).
+- Our own port skew check across both levels reads the top's L2 write port registers 32.1 ps and its ring output registers 35.2 ps before their clocks' means, against 30 ps; sign-off's own port skew passes.
+- The intake keeps +4.5 ps of setup at sign-off, on its record inputs.
+- On the routed top the repair on the global routes gives the scan enable tree's upper levels repeaters, so its flops sit 7 to 27 buffers from the port; the floorplan check holds the placed tree, which is balanced (4 levels at every level).
 - The partitions' budgets are frozen only where the partition keeps its slack (`doc/budgets.rst`); the intake's shader inputs and east-bound outputs and the slices' release data miss at the top's pins whatever the split.
 - The slice's mutant score is 26 of 30 with its own unit bench and 23 of 30 by the top's bench alone; the three survivors in the BIST controller need a bench with a faulty register file model.
-- The floorplan and scan check fails on route-11 in three items: the slices' scan enable tree reaches its flops through 2 to 6 buffer levels and the intake's through 2 to 8, most likely because the partitions' repairs now add repeaters on the tree's upper levels, which are no longer kept from them; and one slice register file (`u_bank1_col0`) has 44% of its input drivers on its pin side, where the check asks for half (72% in the run before the BIST copies' fence grew to ten rows; the cause is not traced). CI (`make ci` at commit 27cdd18) passed 21 of 22 steps and failed on this check.
 - The register file has a typical Liberty view only, so every figure that rests on it (macro paths, the partitions' views) is an estimate.
 
 ## Layout of the repository
