@@ -9,7 +9,7 @@ Outline and pins
 - The block is a rectangle of 1.4:1, east-west. The current outline is given by the layout flow from the synthesized areas; the placement pass of the runs table (run place-2) has a die of 353.1 x 252.3 um.
 - Shader ports (``rsv_*``, ``rec_*``) are on the west edge, L2 ports (``l2f_*``, ``l2w_*``) on the east edge, and the ring, scan, clocks and resets on the south edge.
 - The chip's thermal monitor sits in a 30 x 30 um keep-out centred 40% across and 55% up from the block's southwest corner. The block places no cell there and routes nothing on M1 to M6 over it. M7 crosses it.
-- The block routes signals up to M7. Its power grid reaches M9 and is fed from the chip's bumps on M9.
+- The block routes signals up to M7. Its power grid reaches M9 and is fed from the chip's bumps on M9. The partitions' supply pins are landings under the top's M7 straps only (see the plan's power grid section); a partition placed anywhere else needs its pins cut again for that grid.
 
 Timing
 ------

@@ -318,7 +318,7 @@ Partitions route up to M6 and the top up to M7. Partition pins are on M4 and M6 
 Power grid and IR drop
 ----------------------
 
-The grid has M1 and M2 rails in every partition, M5 and M6 straps in the partitions, and M7 to M9 at the top, which feeds the partitions through their M6 straps.
+The grid has M1 and M2 rails in every partition, M5 and M6 straps in the partitions, and M7 to M9 at the top, which feeds the partitions through their M6 straps. The top's M7 straps stand at a pitch of 10.8 um, at an offset that both levels take from the die stack, and each partition's supply pins are pieces of its M6 straps, one centred under each top M7 strap of its net (111 a net in the slice, 208 in the intake). The top's grid stage fails if a piece lies under no strap. Sign-off feeds a block's current into the centres of its pin shapes, so whole straps as pins put that current up to 5 um of M6 from a strap (12.0% of drop at the top on route-11, against 2.09% with the pieces, where the top's own rails now bind). The top's own rails reach M7 through one via stack at each M7 strap; an M5 and M6 mesh under them, as in the partitions, is the open fix for the top's share.
 
 Static IR drop is held within 2.5% per rail (VDD and VSS each). The drops of the two levels add at a cell, so we share the limit between them:
 
