@@ -37,7 +37,7 @@ The ordered append unit (OAU) lets a GPU wave reserve space in an append buffer 
 ## Open
 
 - The top misses sign-off's setup by 1.8 ps on one endpoint (`u_desc_stage.q[36]` into the descriptor queue's head), where the flow reads +9.6 ps; the difference is not traced. Flat timing across both levels passes (+0.3 ps).
-- The clock slew of the top's east strip tree is 66.9 ps against 60 ps at the typical corner (45 pins). Its leaves take registers from both the east strip's region and the release lanes' regions beside the slices, and 172 of the 268 leaf buffers stand over 20 um from their registers' centre, up to 70 um, in or beside the lanes' regions (169 with the trial below). A 30 um limit on a leaf's span cut the slew to 62.7 ps but cost 15 ps of setup and broke port skew, and letting a leaf join the region of most of its registers without a majority left the buffers where they were; both were taken back. Trees built per region are the likely fix.
+- The clock slew of the top's east strip tree is 66.9 ps against 60 ps at the typical corner (45 pins). Its leaves take registers from both the east strip's region and the release lanes' regions beside the slices, and 172 of the 268 leaf buffers stand over 20 um from their registers' centre, up to 70 um, in or beside the lanes' regions (169 with the region join below). A 30 um limit on a leaf's span cut the slew to 62.7 ps but cost 15 ps of setup and broke port skew, letting a leaf join the region of most of its registers without a majority left the buffers where they were, and a tree of its own for each region of the east strip took the top to -26.1 ps (TNS -0.97 ns) in the flow; all three were taken back.
 - The top's static drop is 2.09% (VDD) and 2.03% (VSS) against its share of 1.5%, at clock leaf buffers in the east strip. The top's rails are fed only by one via stack at each M7 strap, 10.8 um apart. M5 straps alone cannot reach M7, which also runs north and south (a trial placed none and left the rails unconnected, `runs/route_12.rst` and the revert commit), so the fix is an M5 and M6 mesh as in the partitions, not yet built. The slices' pins, cut into landings under the M7 straps, no longer bind (12.0% on route-11).
 - Our own port skew check across both levels reads the top's L2 write port registers 32.1 ps and its ring output registers 35.2 ps before their clocks' means, against 30 ps; sign-off's own port skew passes.
 - The intake keeps +4.5 ps of setup at sign-off, on its record inputs.
