@@ -1419,8 +1419,13 @@ module oau_tb;
         entry_counter[e] = 48'h0000_0C80_0000 + 48'(e) * 48'h40;
         reserve(entry_counter[e], 0);
       end
-      for (int oldest = 0; oldest < 32; oldest++)
-        for (int second = 0; second < 32; second++)
+      // Both loops stay loops. Unrolled, they put some 33,000 calls of reserve
+      // into the test's one function, which the C++ compiler then takes over
+      // 20 minutes to build.
+      /*verilator unroll_disable*/
+      for (int oldest = 0; oldest < 32; oldest++) begin
+        /*verilator unroll_disable*/
+        for (int second = 0; second < 32; second++) begin
           if (oldest != second) begin
             reserve(entry_counter[oldest], 0);
             reserve(entry_counter[second], 0);
@@ -1431,6 +1436,8 @@ module oau_tb;
             entry_counter[oldest] = fresh;
             fresh += 48'h40;
           end
+        end
+      end
       drain(80000);
       fill_latency_min = 3;
       fill_latency_max = 30;
