@@ -72,3 +72,78 @@ sets the time: the top's bench step alone took 3,525 s, and the intake's and
 top's mutant runs ended about 85 minutes in. The run took longer than
 ci-time-1, and we have not found why. The aim of about 30 minutes is still
 not met; the fix proposed above (one initial block a test) was not made.
+
+Ci-time-3: the testbench compile
+--------------------------------
+
+We built the top-level testbench as sign-off does and measured the C++ that
+the simulator writes. Each test already had an initial block, and so a
+coroutine, of its own. The file ``Vbench_oau_tb__0.cpp`` held 341,226 lines
+(20.8 MB), and 339,353 of them were one function, the coroutine of the
+reservations test. Its sweep over every ordered pair of CAM entries runs
+three loops of 32 with constant bounds, and the simulator unrolled all three,
+which left 32,927 inlined calls of ``reserve`` in straight code. Task
+inlining was not the cause. Over the whole bench ``ring_job`` is inlined at
+68 places and ``drain`` at 48, and no other function exceeds 8,400 lines.
+
+The two outer loops of the sweep now carry the simulator's metacomment that
+keeps a loop rolled (commit 2894921). Nothing else in the bench changed. The
+generated C++ falls from 42.1 MB to 22.9 MB, the reservations test's
+coroutine from 339,353 lines to 7,616, and every run prints the same lines
+as before, to the cycle, at both levels.
+
+Each figure below is from ``signoff run signoff/LEVEL.toml --only
+design,bench -j 4``, on 3c91309 before and on 2894921 after, with the
+compile taken from the bench's build logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - C++ compile
+     - Bench check
+     - Whole command
+   * - oau, before
+     - 1,696 s
+     - 1,722 s
+     - 28 min 44 s
+   * - oau, after
+     - 44 s
+     - 64 s
+     - 66 s
+   * - oau_intake, before
+     - 1,964 s
+     - 1,990 s
+     - 33 min 12 s
+   * - oau_intake, after
+     - 37 s
+     - 52 s
+     - 54 s
+
+The ten runs take 5.6 s together at the top, against 5.8 s before. With
+``--only mutants,coverage -j 4`` on 2894921 the mutant and coverage builds
+take about a minute each, and the figures are those of release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutants caught
+     - Control mutants caught
+     - Lines, branches
+     - Whole command
+   * - oau
+     - 27 of 30
+     - 17 of 20
+     - 99.5%, 98.7%
+     - 12 min
+   * - oau_intake
+     - 30 of 30
+     - 18 of 20
+     - 99.3%, 98.3%
+     - 7 min
+
+CI as a whole was not run after the change, so its time is not measured,
+and neither is the mutant and coverage step before the change. Note that
+the bench steps of the intake and the top compile the same sources with the
+same options, so CI builds that bench twice.

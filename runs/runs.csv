@@ -95,3 +95,5 @@ signoff-10,oau_slice,sign-off release,41c0748,,2936.5,15.3,0,5.5,,0,release_1_0.
 signoff-10,oau_intake,sign-off release,41c0748,,13142.0,5.9,0,6.4,,0,release_1_0.rst
 signoff-10,oau,sign-off release,41c0748,,4589.8,15.5,0,6.3,,0,release_1_0.rst
 ci-time-2,all,ci,f7b006f,,,,,,,,ci_time.rst
+ci-time-3,oau,bench,2894921,,,,,,,,ci_time.rst
+ci-time-3,oau_intake,bench,2894921,,,,,,,,ci_time.rst
