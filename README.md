@@ -46,7 +46,7 @@ The ordered append unit (OAU) lets a GPU wave reserve space in an append buffer 
 
 - Port budgets: the top takes more than the written budget in 18 groups, although every pin keeps slack at the top and every partition keeps its own slack. The top times each partition through the view of its own layout, not through its budget. Holding the top's side in its flow (budgets-4) and a hold budget with a new ring split (budgets-5) closed up to eight groups each but cost the top 9 ps of setup, and were taken back (`doc/budgets.rst`).
 - The routed top's scan enable tree: the repair on the global routes leaves its flops 7 to 31 buffers from the port. A tree balanced through routing (se-2, 8 levels at every flop) passed sign-off's slack but missed our flat timing by 7.3 ps, through a hold buffer the top put on `rsv_rsp_ready`, and was taken back (`runs/scan_enable_tree.rst`). The miss is listed.
-- CI time: CI passes 29 of 29 steps from a fresh clone of `v1.0` in 110 minutes (ci-time-2), against an aim of about 30 (`runs/ci_time.rst`). The compile of the top-level testbench sets it.
+- CI time: CI passes 29 of 29 steps from a fresh clone of `v1.0` in 110 minutes (ci-time-2), against an aim of about 30 (`runs/ci_time.rst`). The compile of the top-level testbench set it, and since ci-time-3 it takes under a minute at each level in place of about half an hour. CI as a whole has not been timed since.
 - In signoff-10, `make signoff`'s scan shift check read the placed netlists, and we flushed the final netlists by hand with the same script afterwards (all chains pass). Since commit e6c0606 the check reads the final netlists, which no whole `make signoff` has run yet.
 - The register file has a typical Liberty view only, so every figure that rests on it (macro paths, the partitions' views, power and drop) is an estimate.
 
