@@ -143,7 +143,8 @@ take about a minute each, and the figures are those of release 1.0:
      - 99.3%, 98.3%
      - 7 min
 
-CI as a whole was not run after the change, so its time is not measured,
-and neither is the mutant and coverage step before the change. Note that
+On 3c91309 the coverage check of the top took 2,184 s against 88 s on
+2894921. The mutant check before the change was not waited for. CI as a
+whole was not run after the change, so its time is not measured. Note that
 the bench steps of the intake and the top compile the same sources with the
 same options, so CI builds that bench twice.
