@@ -35,7 +35,7 @@ proc median_groups {items limit {span 0}} {
 
 # The loads behind the buffers that placement or synthesis put on a net,
 # joined back to the net, and the buffers removed.
-proc collapse_buffers {net} {
+proc collapse_buffers {net {stops {}}} {
     set removed 0
     set frontier [list $net]
     while {[llength $frontier]} {
@@ -46,6 +46,7 @@ proc collapse_buffers {net} {
                 set inst [$iterm getInst]
                 set master [$inst getMaster]
                 if {[$master isBlock] || ![string match BUF* [$master getName]]} continue
+                if {[dict exists $stops [$inst getName]]} continue
                 set output [$inst findITerm Y]
                 set load_net [$output getNet]
                 odb::dbInst_destroy $inst
@@ -131,4 +132,119 @@ proc build_fanout_tree {net buffer_master max_fanout leaf_span trunk_master trun
         $object setDoNotTouch 1
     }
     puts "fanout tree: $net_name drives $sinks sinks through $level levels of $buffer_master and $trunk_master ($buffers buffers, at most $max_fanout loads within $leaf_span um and $trunk_fanout above, upper levels $upper the repairs) in place of $removed buffers"
+}
+
+# TRUNK REBUILT AFTER THE REPAIRS
+# At the top the upper branches span the die, and the repairs on the global
+# routes give them repeaters unevenly, which leaves flops 7 to 31 buffers from
+# the port. Afterwards the upper levels are taken out down to the kept leaves
+# and built again from groups that also keep within trunk_span (half the
+# perimeter, doubled only where a level would not shrink), so that each branch
+# is short enough for one buffer, with a root buffer beside the port. The new
+# trunk is kept from every later repair.
+proc rebuild_tree_trunk {net trunk_master trunk_fanout trunk_span} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $trunk_master]
+    if {$master eq "NULL"} { error "fanout tree: no cell $trunk_master" }
+    set net_name [$net getName]
+
+    # The kept leaves are freed while their inputs move, and kept again after.
+    set leaf_buffers {}
+    foreach inst [$block getInsts] {
+        if {[string match ${net_name}_tree_1_* [$inst getName]]} {
+            dict set leaf_buffers [$inst getName] $inst
+            $inst setDoNotTouch 0
+        }
+    }
+    set removed [collapse_buffers $net $leaf_buffers]
+
+    set items {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend items [concat [sink_point $iterm] [list $iterm]]
+        }
+    }
+    set leaves [llength $items]
+    set level 1
+    set created {}
+    while {[llength $items] > 1} {
+        set span [expr {round($trunk_span * $dbu)}]
+        set groups [median_groups $items $trunk_fanout $span]
+        while {[llength $groups] == [llength $items]} {
+            set span [expr {2 * $span}]
+            set groups [median_groups $items $trunk_fanout $span]
+        }
+        incr level
+        set next {}
+        set index 0
+        foreach group $groups {
+            set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 0 }]] / double([llength $group]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / double([llength $group]))}]
+            set name [string map {[ _ ] _} ${net_name}_tree_${level}_$index]
+            set buffer [odb::dbInst_create $block $master $name]
+            set branch [odb::dbNet_create $block ${name}_out]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            foreach item $group {
+                set iterm [lindex $item 2]
+                $iterm disconnect
+                $iterm connect $branch
+            }
+            [$buffer findITerm Y] connect $branch
+            set input [$buffer findITerm A]
+            $input connect $net
+            lappend created $buffer $branch
+            lappend next [list $x $y $input]
+            incr index
+        }
+        set items $next
+    }
+
+    # ROOT AT THE PORT
+    incr level
+    set name [string map {[ _ ] _} ${net_name}_tree_${level}_0]
+    set buffer [odb::dbInst_create $block $master $name]
+    set branch [odb::dbNet_create $block ${name}_out]
+    set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach item $items {
+        set iterm [lindex $item 2]
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    [$buffer findITerm Y] connect $branch
+    [$buffer findITerm A] connect $net
+    lappend created $buffer $branch
+
+    # A buffer that stands inside a fence joins that fence's group, because
+    # the legalizer would otherwise carry it out of the fence.
+    foreach inst [dict values $leaf_buffers] {
+        $inst setDoNotTouch 1
+    }
+    set fenced 0
+    foreach {inst branch} $created {
+        $inst setDoNotTouch 1
+        $branch setDoNotTouch 1
+        set x [[$inst getBBox] xCenter]
+        set y [[$inst getBBox] yCenter]
+        foreach group [$block getGroups] {
+            set region [$group getRegion]
+            if {$region eq "NULL"} continue
+            foreach boundary [$region getBoundaries] {
+                if {$x >= [$boundary xMin] && $x <= [$boundary xMax] && $y >= [$boundary yMin] && $y <= [$boundary yMax]} {
+                    $group addInst $inst
+                    incr fenced
+                    break
+                }
+            }
+            if {[$inst getGroup] ne "NULL"} break
+        }
+    }
+    set buffers [expr {[llength $created] / 2}]
+    puts "fanout tree: $net_name trunk rebuilt above $leaves leaves, $buffers buffers of $trunk_master in [expr {$level - 1}] levels ($fenced in fences), in place of $removed buffers"
 }

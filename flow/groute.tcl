@@ -47,21 +47,13 @@ if {$late_repair_design} {
     repair_design
     set_case_analysis 0 [get_ports scan_en]
 } else {
-    # SCAN ENABLE ON THE GLOBAL ROUTES
-    # Where no other net is repaired on the global routes (the top), the
-    # scan enable tree's upper levels still are: the repair after the tree,
-    # on placement's estimates, left its branches across the die at up to
-    # 392 ps of slew once routed. Every other net is held for that repair.
-    set held {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [string match scan_en* [$net getName]]} continue
-        lappend held [$net getName]
-    }
-    set_dont_touch $held
-    unset_case_analysis [get_ports scan_en]
-    repair_design
-    set_case_analysis 0 [get_ports scan_en]
-    unset_dont_touch $held
+    # SCAN ENABLE TRUNK
+    # Where no net is repaired on the global routes (the top), the scan
+    # enable tree's upper levels, which span the die, are built again here
+    # over the kept leaves, so that every flop stands the same number of
+    # buffers from the port once routed.
+    source $flow_dir/fanout_tree.tcl
+    rebuild_tree_trunk [[$block findBTerm scan_en] getNet] $tree_trunk_buffer $tree_trunk_fanout $tree_trunk_span
 }
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_delay_cells

@@ -125,5 +125,6 @@ set scan_bands columns
 set scan_zone_instances {^u_slice\d$}
 set place_density 0.65
 # The scan enable tree's upper levels span the die and are left to the
-# repairs, those on the global routes included (groute.tcl).
+# repairs until the global route, which builds them again within 200 um.
 set tree_keep_trunk 0
+set tree_trunk_span 200.0                ;# um, half the perimeter of an upper group
