@@ -171,3 +171,90 @@ was not traced, and a span other than 100 and 200 um, a stronger root or
 fewer trunk buffers per group were not tried. The next attempt is se-2
 with the shader's ready input kept from the top's hold repair, judged by
 flat timing before it lands.
+
+Se-3: the upper levels built again after the repairs
+====================================================
+
+Se-2 built the balanced tree at placement, which moved the whole top: the
+hold repair then added 700 more delay cells than on main, one of them on
+the shader's ``rsv_rsp_ready``. We traced that cell before trying again.
+The top's flow times the shader inputs against the mean clock arrival of
+the top's own registers, while flat timing takes the mean over every
+register of both levels. On se-2's top the two references stood 15.9 ps
+apart at the slow corner (``u_lane3.open_data[104]`` at 553.5 ps against
+``u_slice1/u_read.rel_data[111]`` at 569.4 ps), which is the gap between
+the flow's +8.5 ps and flat timing's -7.3 ps on that path. The cell was
+needed by the top's reference at the fast corner (+2.9 ps without it, under
+the 5 ps margin) and not by the flat one.
+
+Fix
+---
+
+Se-3 leaves the placement, clock tree and repairs of the top as they are on
+main, and changes only what the global route stage does with the scan
+enable net. Where main repaired the upper levels on the global routes, the
+stage now takes them out down to the kept leaves and builds them again:
+groups of at most six within 200 um (half the perimeter, doubled only
+where a level would not shrink), a buffer at each group's centre, one root
+buffer beside the port, the whole new trunk kept from every later repair.
+A new buffer that stands inside a fence joins that fence's group, so that
+the legalizer leaves it where it was put. The timing repairs then run as
+before, with ``scan_en`` held at 0.
+
+::
+
+    fanout tree: scan_en trunk rebuilt above 399 leaves, 99 buffers of BUFx12f_ASAP7_75t_R in 8 levels (74 in fences), in place of 81 buffers
+    PASS oau routed scan enable tree: 5565 scan flops at 9 to 9 buffer levels, at most 16 loads on a net
+    scan_en tree: 499 nets, worst input slew 156.1 ps at scan_en_tree_1_30/A
+
+The hold repair on the global routes inserted 1,282 delay cells, as on
+main, and the partitions' layouts are unchanged (same routed DEF).
+
+Results
+-------
+
+Flow figures from the final report, flat timing from ``make timing-flat``
+(both levels' netlists and SPEF), tree slew at the slow corner on the
+extracted SPEF with the case on ``scan_en`` lifted. Main is the release
+top (route-13 code, rebuilt in this session with the same routed DEF).
+
+==============================  ================  ================
+Top                             main              se-3
+==============================  ================  ================
+Routed flops from the port      7 to 31           9 to 9
+Worst tree slew, final          139.7 ps          156.1 ps
+Setup, global route             +8.8 ps           +9.1 ps
+Hold, global route              +8.8 ps           +8.9 ps
+Setup, final (flow)             +14.3 ps          +6.9 ps
+Hold, final (flow)              +6.3 ps           +6.9 ps
+Flat setup, slow                +15.5 ps          +7.5 ps
+Flat hold, fast (func, bist)    +6.3, +5.5 ps     +6.9, +5.5 ps
+Port budget groups missed       18 of 31          17 of 31
+Router violations               0                 0
+==============================  ================  ================
+
+The top's worst setup path is main's, from ``u_tail_stage.q[6]`` in the
+channel to the find-first in the east strip through seven repair buffers,
+and it lost 7.4 ps. The new trunk buffers in the channel took sites along
+that route in legalization (largest move 63.7 um); we did not trace which.
+Its slack is still above the flow's 5 ps margin and positive flat.
+
+Sign-off's layout and timing checks on the se-3 top, each in a run of its
+own (``--only placement,routing,slack,clocks,electrical,parasitics``), pass:
+
+::
+
+    PASS  electrical   19 of 19 items passed, 342 s
+    PASS  slack        63 of 63 items passed, 343 s
+    PASS  clocks       24 of 24 items passed, 1258 s
+    figures: ... setup_slack_ns=0.007533 hold_slack_ns=0.006856
+
+Port skew reads 25.7 ps and clock slew 24.3 ps. Our own port skew, port
+budget and floorplan and scan checks pass (27 items, none listed), and the
+slice's read command group now keeps its budget, so 17 groups stay listed.
+
+Outcome
+-------
+
+The change lands, and the pending row of the routed top's scan enable tree
+goes. It costs the top 8 ps of flat setup against main, which keeps +7.5 ps.
