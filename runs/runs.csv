@@ -97,3 +97,6 @@ signoff-10,oau,sign-off release,41c0748,,4589.8,15.5,0,6.3,,0,release_1_0.rst
 ci-time-2,all,ci,f7b006f,,,,,,,,ci_time.rst
 ci-time-3,oau,bench,2894921,,,,,,,,ci_time.rst
 ci-time-3,oau_intake,bench,2894921,,,,,,,,ci_time.rst
+se-3,oau,global route,28e103f,,,9.1,0,8.9,,,scan_enable_tree.rst
+se-3,oau,route,28e103f,39913,4766.9,6.9,0,6.9,,0,scan_enable_tree.rst
+se-3,oau,flat timing,28e103f,,,7.5,0,5.5,,,scan_enable_tree.rst
