@@ -5,19 +5,19 @@ oau,bench_l2_lines_per_kcycle,1000
 oau,bench_line_release_cycles,9
 oau,bench_record_beats_per_kcycle,1000
 oau,bench_rsv_hit_cycles,4
-oau,cell_area_um2,4589.78
+oau,cell_area_um2,4579.87
 oau,core_area_um2,88380.2
 oau,die_area_um2,89079.9
 oau,excepted_endpoints,606
 oau,exceptions,14
-oau,hold_slack_ns,0.006306
+oau,hold_slack_ns,0.006856
 oau,max_delays_ns,0.74
 oau,period_ns,0.7407
-oau,power_mw,695.952
-oau,setup_slack_ns,0.015477
+oau,power_mw,708.255
+oau,setup_slack_ns,0.007533
 oau,synth_cells,22385
 oau,timed_endpoints,45903
-oau,wire_length_um,287538
+oau,wire_length_um,283978
 oau_intake,bench_bist_cycles,3589
 oau_intake,bench_interleaved_lines_per_kcycle,1000
 oau_intake,bench_l2_lines_per_kcycle,1000
