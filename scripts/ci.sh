@@ -10,13 +10,14 @@ step() {
   local name=$1
   shift
   echo "=== $name"
+  local start=$SECONDS
   if "$@"; then
     passed=$((passed + 1))
-    echo "--- $name: pass"
+    echo "--- $name: pass ($((SECONDS - start)) s)"
   else
     failed=$((failed + 1))
     failures+=("$name")
-    echo "--- $name: FAIL"
+    echo "--- $name: FAIL ($((SECONDS - start)) s)"
   fi
 }
 
@@ -31,7 +32,13 @@ background() {
   local name=$1
   shift
   local log="build/ci/logs/${name// /_}.log"
-  ( "$@" ) > "$log" 2>&1 &
+  (
+    start=$SECONDS
+    "$@"
+    status=$?
+    echo "step time: $((SECONDS - start)) s"
+    exit $status
+  ) > "$log" 2>&1 &
   pending_names+=("$name")
   pending_pids+=($!)
 }
