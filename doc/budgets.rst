@@ -914,6 +914,22 @@ The merge bar is not reached: the top's final setup is +5.0 ps against +14.3 ps 
 
 After three attempts (the rule's split in budgets-3, the top's side held in the flow in budgets-4, a hold budget and the ring split in budgets-5) the 18 groups stay open. What limits them is the same in each: while any budget end is out of the top's repairs' reach, those repairs give up the top's own setup for it, and one SDC value cannot bound an output pin at both corners' insertion. The next step is a slow-corner scene for the output bounds, and the ring split of budgets-5 with the intake laid out again.
 
+On the top of record
+--------------------
+
+The top of record builds its scan enable trunk again on the global routes
+(run se-3). ``make port-budgets`` in signoff-11 reads it with 17 groups
+listed. The slice's read command inputs now keep their budget (the top
+takes 382.9 ps against 390 ps), and the other 17 groups miss as in
+budgets-3. The top's side of those groups moved by -22.8 ps to +8.3 ps
+against budgets-3 (the slice's ring scan inputs most, the intake's BIST,
+hold and reset inputs the other way), and the pending list keeps the
+figures of budgets-3.
+
+::
+
+    port_budgets: PASS, 31 groups with 17 listed miss(es)
+
 Not measured
 ------------
 

@@ -3,12 +3,12 @@ Integration notes
 
 The ordered append unit is delivered as one hard block, ``oau``, with its five partitions (``u_intake`` and ``u_slice0`` to ``u_slice3``) already placed inside it. The ports and registers are specified in the interface specification (Ordered append unit: interface), and the floorplan, clocking and budgets are derived in the plan (Ordered append unit: plan).
 
-The hand-off is made from the release run signoff-10, a clean build of every level at commit 41c0748 followed by its sign-off under the release bars and our own checks (``make signoff`` with ``--release``). Every level gives SIGNOFF PASS there. Its layouts come from the same flow and RTL as those of route-13 and of the earlier sign-off runs signoff-6 and signoff-8, with the same timing figures. Every figure names its run, and where a figure is read from a hand-off file, the file is named.
+The hand-off is made from run signoff-11, a clean build of every level at commit e1d6eaf followed by its sign-off and our own checks (``make signoff`` with ``--record``). Every level gives SIGNOFF PASS there. The partitions' layouts are byte for byte those of release 1.0 (signoff-10, at commit 41c0748, under the release bars), with the same figures. The top differs from release 1.0 only in its scan enable tree, whose upper levels are built again on the global routes (run se-3), and the release bars have not been applied to it. Every figure names its run, and where a figure is read from a hand-off file, the file is named.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of every level into ``build/handoff``, one folder a level (``oau``, ``oau_intake``, ``oau_slice``), and ends with a check that lists every expected file that is missing or empty (none of the 57 in signoff-10). The top's abstract is the flow's with the thermal monitor's keep-out cut out of it (see Thermal monitor keep-out).
+``make handoff`` writes the views of every level into ``build/handoff``, one folder a level (``oau``, ``oau_intake``, ``oau_slice``), and ends with a check that lists every expected file that is missing or empty (none of the 57 in signoff-11). The top's abstract is the flow's with the thermal monitor's keep-out cut out of it (see Thermal monitor keep-out).
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +33,7 @@ Beside the level folders stand the notes on the partitions' port budgets (Partit
 Outline and pins
 ----------------
 
-The block is a rectangle of 353.088 x 252.288 um (1.40:1, east-west), the ``SIZE`` of ``oau.lef``. Its signal pins are on three edges, and the north edge has none. Positions below are measured from the southwest corner along the edge, read from ``oau.lef`` of signoff-10.
+The block is a rectangle of 353.088 x 252.288 um (1.40:1, east-west), the ``SIZE`` of ``oau.lef``. Its signal pins are on three edges, and the north edge has none. Positions below are measured from the southwest corner along the edge, read from ``oau.lef`` of signoff-11.
 
 .. list-table::
    :header-rows: 1
@@ -91,9 +91,9 @@ Thermal monitor keep-out
 
 The chip's thermal monitor sits in a 30 x 30 um keep-out from (126.235, 123.758) to (156.235, 153.758) um, which centres it at 40.0% across and 55.0% up from the block's southwest corner (the top's placement and routing blockages, ``BLOCKAGES`` of the top's routed DEF). No cell is placed there and nothing is routed on M1 to M6. Its lower 9.3 um fall in the channel between ``u_slice1`` and ``u_slice2``. The rest lies over the notch at the south edge of ``u_slice2``, which every slice reserves with blockages of its own on M1 to M6.
 
-No signal wire of the top crosses the keep-out on any layer, M7 included. The power straps of the top's grid on M7, M8 and M9 and their vias between them do cross it, and no via of the grid reaches down to M6 there. The hand-off step counts no signal shape of the routed top inside the box in signoff-10, and supply shapes on M7, V7, M8, V8 and M9 only.
+No signal wire of the top crosses the keep-out on any layer, M7 included. The power straps of the top's grid on M7, M8 and M9 and their vias between them do cross it, and no via of the grid reaches down to M6 there. The hand-off step counts no signal shape of the routed top inside the box in signoff-11, and supply shapes on M7, V7, M8, V8 and M9 only.
 
-In ``oau.lef`` the keep-out is a hole in the obstructions of M1 to M6. Each of these layers is obstructed by four rectangles around the box, 88,179.865 um2 of the block's 89,079.865 um2, as the LEF reader reads the hand-off of signoff-10. M7 to M9 and the implant layers (``LVTN``, ``LVTP``, ``RVTN``, ``RVTP``) stay obstructed over the whole block, and the abstract has no obstruction on any cut layer. The pins are exactly those of the flow's abstract.
+In ``oau.lef`` the keep-out is a hole in the obstructions of M1 to M6. Each of these layers is obstructed by four rectangles around the box, 88,179.865 um2 of the block's 89,079.865 um2, as the LEF reader reads the hand-off of signoff-11. M7 to M9 and the implant layers (``LVTN``, ``LVTP``, ``RVTN``, ``RVTP``) stay obstructed over the whole block, and the abstract has no obstruction on any cut layer. The pins are exactly those of the flow's abstract.
 
 The flow's abstract closes every layer that the block uses over the whole block. An abstract written without that option still covered the keep-out on M1 to M6 when we tried it, so ``make handoff`` cuts the hole as a step of its own, and the flow's view in the build stays as written. The step takes the box and its layers from the routed top's placement blockage and the routing blockages laid over it, with the cut layers between those layers. It then fails, and the hand-off has no ``oau.lef``, in any of these cases:
 
@@ -118,7 +118,7 @@ The specification allows 2.5% of static drop per rail inside the block. Sign-off
 
    * - Level
      - Share
-     - Measured, VDD / VSS (signoff-10)
+     - Measured, VDD / VSS (signoff-11)
    * - Top, from its M9 straps to its own cells and the partitions' pins
      - 1.5%
      - 0.55% / 0.48%, worst under ``u_slice3`` and ``u_slice1``
@@ -134,7 +134,7 @@ The specification allows 2.5% of static drop per rail inside the block. Sign-off
 
 Every level keeps within its share. The sum is an upper bound, because the levels' worst points need not lie over one another. The drop at the partitions' pins was not measured on its own.
 
-Sign-off's power check of signoff-10 reads 708.3 mW for the whole block (``power_mw`` of the top), on the workload run at the 740.7 ps period and the typical corner, about 1.01 A at 0.70 V. The top counts each slice at the 155.8 mW and the intake at the 67.3 mW of their own runs. The register file's power is only what its Liberty view and the specification's 1.2 mW a macro state, so the power and the drops above are estimates.
+Sign-off's power check of signoff-11 reads 708.3 mW for the whole block (``power_mw`` of the top), on the workload run at the 740.7 ps period and the typical corner, about 1.01 A at 0.70 V. The top counts each slice at the 155.8 mW and the intake at the 67.3 mW of their own runs. The register file's power is only what its Liberty view and the specification's 1.2 mW a macro state, so the power and the drops above are estimates.
 
 Clocks
 ------
@@ -155,7 +155,7 @@ Clocks
      - 10 ns (100 MHz)
      - Shift clock. The ``ring_clk`` chains shift on ``ring_clk`` and all others on ``clk``, so both ports must be clocked during shift.
 
-The insertion delay is the mean clock arrival at the top's own registers, midway between early and late arrival, from the clock port with no driving cell. The top's clock trunk balances every partition's registers (its clock pin's arrival plus the partition's own insertion) to the same target at the slow corner (see the run record Top clock balance after routing). The figures are those of the top's views, ``oau_slow.insertion.tcl``, ``oau_fast.insertion.tcl`` and ``oau_typical.insertion.tcl`` (signoff-10):
+The insertion delay is the mean clock arrival at the top's own registers, midway between early and late arrival, from the clock port with no driving cell. The top's clock trunk balances every partition's registers (its clock pin's arrival plus the partition's own insertion) to the same target at the slow corner (see the run record Top clock balance after routing). The figures are those of the top's views, ``oau_slow.insertion.tcl``, ``oau_fast.insertion.tcl`` and ``oau_typical.insertion.tcl`` (signoff-11):
 
 .. list-table::
    :header-rows: 1
@@ -165,15 +165,15 @@ The insertion delay is the mean clock arrival at the top's own registers, midway
      - Typical (TT)
      - Fast (FF)
    * - ``clk``
-     - 524.6 ps
-     - 373.9 ps
-     - 287.1 ps
+     - 524.1 ps
+     - 373.6 ps
+     - 286.8 ps
    * - ``ring_clk``
-     - 333.5 ps
-     - 234.3 ps
-     - 177.0 ps
+     - 333.2 ps
+     - 234.2 ps
+     - 176.9 ps
 
-With the BUFx2 driver that the constraints put on every input, the clock insertion delay in the flow's final report of signoff-10 reads 533.4 ps and 291.2 ps for ``clk`` and 342.2 ps and 181.1 ps for ``ring_clk`` at the slow and fast corners, and sign-off's ``clock_latency_ns`` of signoff-10 reads 533.5 ps for ``clk``.
+With the BUFx2 driver that the constraints put on every input, the clock insertion delay in the flow's final report of signoff-11 reads 532.9 ps and 290.8 ps for ``clk`` and 341.9 ps and 181.0 ps for ``ring_clk`` at the slow and fast corners, and sign-off's ``clock_latency_ns`` of signoff-11 reads 533.0 ps for ``clk``.
 
 Port budgets
 ------------
@@ -237,7 +237,7 @@ The five BIST controllers, one in each partition, and the 66 macros that they te
 #. Poll ``BIST_CTRL``, which reads 1 from the start until the ports reopen, or the done bit of ``BIST_STATUS``.
 #. Read ``BIST_STATUS`` (stop 0, address 0x02), which holds done, fail, and a fail bit for each partition. The failing macro is read from ``BIST_STATUS`` of the partition's own stop (address 0x0A of intake stop 1, and address 0x01 of slice stops 2 to 5). ``BIST_CYCLES`` (stop 0, address 0x03) gives the core cycles of the run.
 
-A run takes at most 20,000 core cycles from the start of the controllers. The top-level testbench measured 3,589 cycles (2.66 us at 740.7 ps) with every macro passing (``bench_bist_cycles`` of signoff-10). Our faulty-macro check puts a stuck bit into a macro of a slice and one of the intake, and reads both partitions and both macros back as failing over the ring, on the RTL and on the final netlists of every level (run bist-fault-1, passing again in signoff-10). The drain before the start is not bounded, because it waits for every reserved ticket's record, so BIST must not be started while a wave that will never send its record holds a reservation. A core reset during BIST stops it and clears its status, and the window's contents are undefined after a run.
+A run takes at most 20,000 core cycles from the start of the controllers. The top-level testbench measured 3,589 cycles (2.66 us at 740.7 ps) with every macro passing (``bench_bist_cycles`` of signoff-11). Our faulty-macro check puts a stuck bit into a macro of a slice and one of the intake, and reads both partitions and both macros back as failing over the ring, on the RTL and on the final netlists of every level (run bist-fault-1, passing again in signoff-11). The drain before the start is not bounded, because it waits for every reserved ticket's record, so BIST must not be started while a wave that will never send its record holds a reservation. A core reset during BIST stops it and clears its status, and the window's contents are undefined after a run.
 
 Scan
 ----
@@ -249,9 +249,9 @@ The block has full scan with 62 chains. ``scan_in[61:0]``, ``scan_out[61:0]``, `
 - Chains 0 to 7 are the top's own, 8 to 29 the intake's and 30 to 61 the slices' (eight a slice, in slice order). The ``ring_clk`` chains are 0, 28, 37, 45, 53 and 61.
 - The longest chain holds 943 flops, so a full load takes 943 shift cycles, 9.43 us at 10 ns. The test map gives each chain's clock, length and whether ``scan_out`` returns the data shifted in or its complement.
 - The 8 flops of the top's reset synchronizers are not scan flops. Every other register of every level is on a chain (test map, section Registers without scan).
-- ``scan_en`` reaches the flops of each level through a buffer tree of its own. The partitions' trees are kept from the router's repairs. The floorplan and scan check holds the routed tree of every level and lists a miss only for the top's, which is balanced as placed but not as routed (see Known limits).
+- ``scan_en`` reaches the flops of each level through a buffer tree of its own. The partitions' trees are kept from the router's repairs, and the top's upper levels are built again after them, so every scan enable flop of the top stands 9 buffers from the port once routed. The floorplan and scan check holds the placed and the routed tree of every level, and passes on all of them in signoff-11.
 
-No test patterns are delivered. The project's scan shift check simulates a shift through every chain of the placed netlists of every level, and passes on all 62 in signoff-10. The same check on the final netlists, run by hand after signoff-10, passes on all 62 too.
+No test patterns are delivered. The project's scan shift check simulates a shift through every chain of the final netlists of every level, and passes on all 62 in signoff-11.
 
 L2 requirements
 ---------------
@@ -269,7 +269,7 @@ Software rules
 Known limits
 ------------
 
-The sign-off command gives SIGNOFF PASS at every level under the release bars in signoff-10:
+The sign-off command gives SIGNOFF PASS at every level in signoff-11 (the partitions also under the release bars in signoff-10, with the same layouts):
 
 .. list-table::
    :header-rows: 1
@@ -279,20 +279,19 @@ The sign-off command gives SIGNOFF PASS at every level under the release bars in
      - Verdict
    * - ``oau_slice``
      - +15.3 / +5.5 ps
-     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 28 passed
    * - ``oau_intake``
      - +5.9 / +6.4 ps
-     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 28 passed
    * - ``oau``
-     - +15.5 / +6.3 ps
-     - SIGNOFF PASS, 30 passed
+     - +7.5 / +6.9 ps
+     - SIGNOFF PASS, 29 passed
 
-Flat timing across both levels passes in every mode and corner (signoff-10): +15.5 ps of setup in ``func`` and ``bist`` at the slow corner, +6.3 ps of hold in ``func`` and +5.5 ps in ``bist`` and ``shift`` at the fast corner.
+Flat timing across both levels passes in every mode and corner (signoff-11): +7.5 ps of setup in ``func`` and ``bist`` at the slow corner, +6.9 ps of hold in ``func`` and +5.5 ps in ``bist`` and ``shift`` at the fast corner.
 
 What is still open, each item listed with its figure in the project's pending list:
 
-- The top's routed scan enable tree. The tree is balanced as placed, at 4 levels, but the repair on the global routes gives its upper levels repeaters, so on the routed top its flops stand 7 to 31 buffers from ``scan_en`` (route-13). Flat timing in ``shift`` keeps +464.4 ps of setup at 10 ns with it (signoff-10). A tree kept balanced through routing, 8 buffers at every flop (run se-2), let the top's hold repair put a buffer on ``rsv_rsp_ready``, and flat timing then missed setup by 7.3 ps on that input's path into the intake (run flat-8), so that tree was taken back.
-- Eighteen groups of the partitions' port budgets, in which the top takes more than the written budget (run budgets-3 on route-13). Every partition pin keeps slack at the top, and every partition keeps its own slack, so the misses bear only on a new layout of a partition or of the top. The groups stayed open after three attempts (Partition port budgets, sections Budgets-3 to Budgets-5).
+- Seventeen groups of the partitions' port budgets, in which the top takes more than the written budget (run budgets-3 on route-13, and signoff-11 on the top of record). Every partition pin keeps slack at the top, and every partition keeps its own slack, so the misses bear only on a new layout of a partition or of the top. The groups stayed open after three attempts (Partition port budgets, sections Budgets-3 to Budgets-5).
 
 What rests on estimates:
 
@@ -305,5 +304,5 @@ Limits of the views:
 - Each level's SPEF is one extraction with the platform's extraction rules, read at every corner, so the timing views have no RC corners of their own.
 - The timing views leave out path exceptions that use ``-through`` or ``-to`` (a warning of every view session), so a view can be tighter than the level's own timing.
 - The keep-out is open in the top's abstract on M1 to M6 only. The block's outline, its implant obstructions and its M7 to M9 obstructions still cover it (see Thermal monitor keep-out).
-- Sign-off judges the partitions' abstracts at the top. Its macros check passes 11 of 11 items in signoff-10, the LEF, Liberty and RTL of both partitions among them. No check judges the top's own abstract, which has no level above it in this project.
+- Sign-off judges the partitions' abstracts at the top. Its macros check passes 11 of 11 items in signoff-11, the LEF, Liberty and RTL of both partitions among them. No check judges the top's own abstract, which has no level above it in this project.
 - The port constraints source the sign-off command's SDC helper for ``at_mean_arrival``. A chip flow without it must give the ports the same reference by a clock latency taken from the insertion delays above.
