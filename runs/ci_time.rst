@@ -148,3 +148,37 @@ On 3c91309 the coverage check of the top took 2,184 s against 88 s on
 whole was not run after the change, so its time is not measured. Note that
 the bench steps of the intake and the top compile the same sources with the
 same options, so CI builds that bench twice.
+
+Ci-time-4: CI after the bench fix
+---------------------------------
+
+A fresh clone of commit aeed96c, ``.ci/run`` with an empty home folder and
+only ``PATH`` and the kit's variables set, on a machine that ran nothing
+else. CI now prints each step's wall time::
+
+    ci: 29 passed, 0 failed
+
+    real    32m0.672s
+    user    186m10.680s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Steps
+     - Wall time
+   * - Synthesis
+     - 12 s
+   * - The flow at full size, beside the sign-off of sources, bench, mutants and coverage (slice 72 s, intake 370 s, top 673 s)
+     - 683 s
+   * - Equivalence and early sign-off, three levels side by side (the intake's early sign-off the longest)
+     - 190 s
+   * - Sign-off's layout checks, three levels side by side (slice 136 s, intake 748 s, top 358 s)
+     - 748 s
+   * - Floorplan check, own checks and their bad cases, one after another
+     - 288 s
+
+CI took 32 minutes against 110 in ci-time-2, with every check kept. The
+flow and the top's mutants now share the first 11 minutes, and the intake's
+layout checks set the third group. The own checks, which only read the
+layouts, still run one after another behind the layout checks; run beside
+them they would save up to about five minutes, which we have not tried.

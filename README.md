@@ -4,50 +4,50 @@ The ordered append unit (OAU) lets a GPU wave reserve space in an append buffer 
 
 ![The routed top level on the routed partitions](runs/oau_route.png)
 
-**Status: release 1.0. The sign-off command gives SIGNOFF PASS at `oau_slice`, `oau_intake` and `oau` under the release bars.** Our own checks pass, with two items listed in `signoff/pending` and under Open below: 18 groups of the partitions' port budgets and the routed top's scan enable tree. These two are not closed, so the exit criteria are not met in full. The figures below come from the release run signoff-10, a clean `make signoff SIGNOFF_FLAGS=--release` at commit 41c0748 (`runs/release_1_0.rst`): every level built from an empty build folder to GDS, the sign-off command on every level under the release bars, then our own checks. Its routed DEFs are byte for byte those of a second clean build of commit 7a5349c, and the flow and RTL are those of runs signoff-6 and signoff-8, whose timing figures it repeats. The design RTL is frozen at commit 8cdcde2; later commits change only its comments and the register file's simulation model (stuck bits by plusarg).
+**Status: the sign-off command gives SIGNOFF PASS at `oau_slice`, `oau_intake` and `oau` from one clean `make signoff` (run signoff-11, commit e1d6eaf, `runs/signoff_11.rst`), and our own checks pass.** One item stays listed in `signoff/pending` and under Open below: 17 groups of the partitions' port budgets, after three attempts. Signoff-11 built every level from an empty build folder to GDS, ran the sign-off command on every level with `--record` (which renews `runs/signoff.csv`), then our own checks. Release 1.0 (tag `v1.0`, run signoff-10, `runs/release_1_0.rst`) passed the release bars at commit 41c0748; since then the top's scan enable trunk is built again on the global routes (se-3) and the top-level testbench compiles in under a minute (ci-time-3), and the release bars have not been applied to that code. The design RTL is frozen at commit 8cdcde2; later commits change only its comments and the register file's simulation model (stuck bits by plusarg).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 740 ps at SS, 0.63 V, 100 C | setup slack at sign-off: slice +15.3 ps, intake +5.9 ps, top +15.5 ps in every mode | signoff-10 |
-| Hold | 0 ps in every mode and corner | slice +5.5 ps, intake +6.4 ps, top +6.3 ps | signoff-10 |
-| Flat timing across both levels | met in all three modes at both corners | setup +15.5 ps (func and bist, slow), +175.4 ps (fast); hold +6.3 ps (func), +5.5 ps (bist and shift), at the fast corner | signoff-10, timing-flat |
-| Cells | about 290,000 as placed | 209,727 placed and routed (slice 21,075 in each of four copies, intake 85,330, top 40,097, the flow's final reports); 140,516 cells synthesized; `LANES` = 32, its largest value | route-13 (same flow and RTL) |
+| Core clock | 740 ps at SS, 0.63 V, 100 C | setup slack at sign-off: slice +15.3 ps, intake +5.9 ps, top +7.5 ps in every mode | signoff-11 |
+| Hold | 0 ps in every mode and corner | slice +5.5 ps, intake +6.4 ps, top +6.9 ps | signoff-11 |
+| Flat timing across both levels | met in all three modes at both corners | setup +7.5 ps (func and bist, slow), +175.7 ps (fast); hold +6.9 ps (func), +5.5 ps (bist and shift), at the fast corner | signoff-11, timing-flat |
+| Cells | about 290,000 as placed | 209,543 placed and routed (slice 21,075 in each of four copies, intake 85,330, top 39,913, the flow's final reports); 140,516 cells synthesized; `LANES` = 32, its largest value | route-13 partitions, se-3 top |
 | Macros | 66 | 66 | synthesis |
-| Outline | slice 11,800, intake 20,300, top 89,100 um2 | 11,781, 20,288, 89,080 um2 | signoff-10 |
+| Outline | slice 11,800, intake 20,300, top 89,100 um2 | 11,781, 20,288, 89,080 um2 | signoff-11 |
 | Starting utilization | 62% slices, 57% intake | 61.8% (the slice widened to its macro row), 56.9% | floorplan check |
-| Die | rectangle 1.4:1 | 353.1 x 252.3 um | signoff-10 |
-| Router violations | 0 | 0 at every level | signoff-10 |
-| DRC and LVS | no class of error beyond a stock block's | no rule violation and LVS clean at every level | signoff-10 |
-| Static IR drop | 1.0% a partition, 1.5% at the top, 2.5% a rail | slice 0.55% (VDD) and 0.53% (VSS), intake 0.61% and 0.65%, top 0.55% and 0.48%; the sum per rail at most 1.10% at a slice and 1.16% at the intake | signoff-10 |
-| Port skew | sign-off's limit, and the same across both levels by our own check | sign-off at the slow corner: slice 18.3 ps, intake 12.1 ps, top 19.8 ps, against 37.0 ps; our own check across both levels: `clk` 23.8 ps against 37.0 ps, `ring_clk` 26.4 ps against 200 ps | signoff-10, timing-skew |
-| Clock slew | 60 ps at the typical corner | slice 26.1 ps, intake 30.3 ps, top 24.5 ps | signoff-10 |
+| Die | rectangle 1.4:1 | 353.1 x 252.3 um | signoff-11 |
+| Router violations | 0 | 0 at every level | signoff-11 |
+| DRC and LVS | no class of error beyond a stock block's | no rule violation and LVS clean at every level | signoff-11 |
+| Static IR drop | 1.0% a partition, 1.5% at the top, 2.5% a rail | slice 0.55% (VDD) and 0.53% (VSS), intake 0.61% and 0.65%, top 0.55% and 0.48%; the sum per rail at most 1.10% at a slice and 1.16% at the intake | signoff-11 |
+| Port skew | sign-off's limit, and the same across both levels by our own check | sign-off at the slow corner: slice 18.3 ps, intake 12.1 ps, top 25.7 ps, against 37.0 ps; our own check across both levels: `clk` 24.7 ps against 37.0 ps, `ring_clk` 27.2 ps against 200 ps | signoff-11, timing-skew |
+| Clock slew | 60 ps at the typical corner | slice 26.1 ps, intake 30.3 ps, top 24.3 ps | signoff-11 |
 | Record beats and L2 lines per kcycle | 1000 each | 1000 and 1000 (contiguous stream, not line-aligned) | bench, test=workload |
 | Reservation hit to response | 5 cycles | 4 | bench, test=workload |
 | Last write to release on L2 | 12 cycles | 9 (11 for 32 tickets of 4 bytes in one line, record 0 last) | bench, test=workload, test=records |
 | BIST of all 66 macros | 20,000 cycles | 3,589, all passing; against stuck bits in a slice and the intake, exactly the faulty macros fail, on the RTL and on the final netlists | bench, bist-fault |
-| Scan chains | 1,000 flops at most | 943 at most, 62 chains, each flushed on the placed netlists in `make signoff` and on the final netlists by hand after it | scan check, signoff-10 |
+| Scan chains | 1,000 flops at most | 943 at most, 62 chains, each flushed on the final netlists | scan check, signoff-11 |
 | SLVT share | 25% at most | 0% at every level | timing-slvt |
 | Functional register file paths | 30 ps setup slack | slice 91.5 ps, intake 224.0 ps | timing-macro |
-| Port budgets | written for every group, met on both sides | written for every group; in 18 groups the top takes more than the budget, listed after three attempts | budgets-3 to budgets-5 |
-| Equivalence of the layout netlists | proved | proved at every level | signoff-10 |
-| Coverage | 90% of lines and branches | slice 97.2% and 96.6% (its own testbench), intake 99.3% and 98.3%, top 99.5% and 98.7% | signoff-10 |
-| Mutants caught by the bench | 26 of 30, and 14 of 20 in control logic | slice 26 and 18 (its own testbench), intake 30 and 18, top 27 and 17 | signoff-10 |
+| Port budgets | written for every group, met on both sides | written for every group; in 17 groups the top takes more than the budget, listed after three attempts | budgets-3 to budgets-5, signoff-11 |
+| Equivalence of the layout netlists | proved | proved at every level | signoff-11 |
+| Coverage | 90% of lines and branches | slice 97.2% and 96.6% (its own testbench), intake 99.3% and 98.3%, top 99.5% and 98.7% | signoff-11 |
+| Mutants caught by the bench | 26 of 30, and 14 of 20 in control logic | slice 26 and 18 (its own testbench), intake 30 and 18, top 27 and 17 | signoff-11 |
 
 ## What closed in this round
 
-- The slice level is judged by its own testbench, which drives the slice's ports directly with traffic and resets that the top never makes, and BIST runs with stuck bits on both ports and values. It catches 26 of the slice's 30 mutants and 18 of 20 in control logic, where the top-level testbench caught 23, so the slice passes at a release (the verification plan, section Slice testbench). The top-level testbench still judges the whole design at the top.
-- BIST against a faulty macro, on the RTL and in gate-level simulation of every level (`runs/bist_fault.rst`).
-- The top's static drop, clock slew and setup at sign-off, from the top's own mesh, its tree buffers at their loads and extraction in the flow (`runs/top_mesh.rst`, `runs/top_setup_gap.rst`, `runs/route_13.rst`).
-- The floorplan and scan check holds the routed scan enable tree of every level as well as the placed one.
+- The routed top's scan enable tree is balanced: the global route stage takes the upper levels out down to the kept leaves and builds them again within 200 um, with a root buffer at the port, so every scan enable flop stands 9 buffers from the port once routed, where the repair had left 7 to 31 (se-3, `runs/scan_enable_tree.rst`). It costs the top 8 ps of setup against release 1.0, and every check still passes.
+- The top-level testbench compiles in under a minute at the intake and the top, where it took about half an hour: a sweep over CAM entry pairs in the reservations test stays a loop, where the simulator had unrolled it into 33,000 inlined calls (ci-time-3, `runs/ci_time.rst`). Every run prints what it did before, and the mutant and coverage figures are unchanged.
+- `make signoff` flushes every scan chain of the final netlists (signoff-11).
+- Earlier rounds: the slice level judged by its own testbench, BIST against a faulty macro on the RTL and the final netlists, and the top's static drop, clock slew and setup at sign-off (`runs/release_1_0.rst`).
 
 ## Open
 
-- Port budgets: the top takes more than the written budget in 18 groups, although every pin keeps slack at the top and every partition keeps its own slack. The top times each partition through the view of its own layout, not through its budget. Holding the top's side in its flow (budgets-4) and a hold budget with a new ring split (budgets-5) closed up to eight groups each but cost the top 9 ps of setup, and were taken back (`doc/budgets.rst`).
-- The routed top's scan enable tree: the repair on the global routes leaves its flops 7 to 31 buffers from the port. A tree balanced through routing (se-2, 8 levels at every flop) passed sign-off's slack but missed our flat timing by 7.3 ps, through a hold buffer the top put on `rsv_rsp_ready`, and was taken back (`runs/scan_enable_tree.rst`). The miss is listed.
-- CI time: CI passes 29 of 29 steps from a fresh clone of `v1.0` in 110 minutes (ci-time-2), against an aim of about 30 (`runs/ci_time.rst`). The compile of the top-level testbench set it, and since ci-time-3 it takes under a minute at each level in place of about half an hour. CI as a whole has not been timed since.
-- In signoff-10, `make signoff`'s scan shift check read the placed netlists, and we flushed the final netlists by hand with the same script afterwards (all chains pass). Since commit e6c0606 the check reads the final netlists, which no whole `make signoff` has run yet.
+- Port budgets: the top takes more than the written budget in 17 groups, although every pin keeps slack at the top and every partition keeps its own slack. The top times each partition through the view of its own layout, not through its budget. Holding the top's side in its flow (budgets-4) and a hold budget with a new ring split (budgets-5) closed up to eight groups each but cost the top 9 ps of setup, and were taken back (`doc/budgets.rst`). The groups are listed.
+- CI time: CI passes 29 of 29 steps from a fresh clone of commit aeed96c in 32 minutes (ci-time-4, `runs/ci_time.rst`), against an aim of about 30 and 110 minutes on `v1.0`. The intake's layout checks (12.5 minutes) and the flow beside the top's mutants (11.4 minutes) now set it.
+- The release bars have not been applied to the code after release 1.0.
+- The top's flow times the shader inputs against the mean clock of the top's own registers, and flat timing against that of every register of both levels; the two stood 15.9 ps apart on se-2's top (`runs/scan_enable_tree.rst`). Flat timing passes on the top of record, but the gap is not closed in the constraints.
 - The register file has a typical Liberty view only, so every figure that rests on it (macro paths, the partitions' views, power and drop) is an estimate.
 
 ## Layout of the repository
