@@ -3,7 +3,7 @@ Integration notes
 
 The ordered append unit is delivered as one hard block, ``oau``, with its five partitions (``u_intake`` and ``u_slice0`` to ``u_slice3``) already placed inside it. The ports and registers are specified in the interface specification (Ordered append unit: interface), and the floorplan, clocking and budgets are derived in the plan (Ordered append unit: plan).
 
-The hand-off is made from run signoff-11, a clean build of every level at commit e1d6eaf followed by its sign-off and our own checks (``make signoff`` with ``--record``). Every level gives SIGNOFF PASS there. The partitions' layouts are byte for byte those of release 1.0 (signoff-10, at commit 41c0748, under the release bars), with the same figures. The top differs from release 1.0 only in its scan enable tree, whose upper levels are built again on the global routes (run se-3), and the release bars have not been applied to it. Every figure names its run, and where a figure is read from a hand-off file, the file is named.
+The hand-off is made from run signoff-11, a clean build of every level at commit e1d6eaf followed by its sign-off and our own checks (``make signoff`` with ``--record``). Every level gives SIGNOFF PASS there. The partitions' layouts are byte for byte those of release 1.0 (signoff-10, at commit 41c0748, under the release bars), with the same figures. The top differs from release 1.0 only in its scan enable tree, whose upper levels are built again on the global routes (run se-3). The release bars, applied to the same build one level at a time (run release-2), pass at every level. Every figure names its run, and where a figure is read from a hand-off file, the file is named.
 
 Hand-off views
 --------------
@@ -269,7 +269,7 @@ Software rules
 Known limits
 ------------
 
-The sign-off command gives SIGNOFF PASS at every level in signoff-11 (the partitions also under the release bars in signoff-10, with the same layouts):
+The sign-off command gives SIGNOFF PASS at every level in signoff-11, and under the release bars on the same build in release-2:
 
 .. list-table::
    :header-rows: 1

@@ -104,3 +104,6 @@ signoff-11,oau_slice,sign-off,e1d6eaf,,2936.5,15.3,0,5.5,,0,signoff_11.rst
 signoff-11,oau_intake,sign-off,e1d6eaf,,13142.0,5.9,0,6.4,,0,signoff_11.rst
 signoff-11,oau,sign-off,e1d6eaf,,4579.9,7.5,0,6.9,,0,signoff_11.rst
 ci-time-4,all,ci,aeed96c,,,,,,,,ci_time.rst
+release-2,oau_slice,sign-off release,e1d6eaf,,2936.5,15.3,0,5.5,,0,signoff_11.rst
+release-2,oau_intake,sign-off release,e1d6eaf,,13142.0,5.9,0,6.4,,0,signoff_11.rst
+release-2,oau,sign-off release,e1d6eaf,,4579.9,7.5,0,6.9,,0,signoff_11.rst

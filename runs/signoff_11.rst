@@ -103,9 +103,15 @@ Against release 1.0 the top lost 8.0 ps of setup (its worst path, from
 the channel, see se-3), gained 0.6 ps of hold, and its port skew rose from
 19.8 ps to 25.7 ps. Power and drop are unchanged.
 
-Not run
--------
+Release bars
+------------
 
-The release bars were not applied to this code: a ``--release`` run of each
-level on it has not been made. The gate-level simulation, mutant and
-coverage figures above are those of the normal bars.
+The release bars were then applied to the same build, one level at a time
+in runs of their own (release-2, ``signoff run signoff/LEVEL.toml
+--release``), each compared with the record that signoff-11 wrote::
+
+    SIGNOFF PASS oau_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS oau_intake: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS oau: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Their figures are those of signoff-11, and ``record`` passes at every level.

@@ -4,7 +4,7 @@ The ordered append unit (OAU) lets a GPU wave reserve space in an append buffer 
 
 ![The routed top level on the routed partitions](runs/oau_route.png)
 
-**Status: the sign-off command gives SIGNOFF PASS at `oau_slice`, `oau_intake` and `oau` from one clean `make signoff` (run signoff-11, commit e1d6eaf, `runs/signoff_11.rst`), and our own checks pass.** One item stays listed in `signoff/pending` and under Open below: 17 groups of the partitions' port budgets, after three attempts. Signoff-11 built every level from an empty build folder to GDS, ran the sign-off command on every level with `--record` (which renews `runs/signoff.csv`), then our own checks. Release 1.0 (tag `v1.0`, run signoff-10, `runs/release_1_0.rst`) passed the release bars at commit 41c0748; since then the top's scan enable trunk is built again on the global routes (se-3) and the top-level testbench compiles in under a minute (ci-time-3), and the release bars have not been applied to that code. The design RTL is frozen at commit 8cdcde2; later commits change only its comments and the register file's simulation model (stuck bits by plusarg).
+**Status: the sign-off command gives SIGNOFF PASS at `oau_slice`, `oau_intake` and `oau` from one clean `make signoff` (run signoff-11, commit e1d6eaf, `runs/signoff_11.rst`), and our own checks pass.** One item stays listed in `signoff/pending` and under Open below: 17 groups of the partitions' port budgets, after three attempts. Signoff-11 built every level from an empty build folder to GDS, ran the sign-off command on every level with `--record` (which renews `runs/signoff.csv`), then our own checks. Release 1.0 (tag `v1.0`, run signoff-10, `runs/release_1_0.rst`) passed the release bars at commit 41c0748; since then the top's scan enable trunk is built again on the global routes (se-3) and the top-level testbench compiles in under a minute (ci-time-3). The release bars, applied to signoff-11's build one level at a time (release-2), pass at all three levels. The design RTL is frozen at commit 8cdcde2; later commits change only its comments and the register file's simulation model (stuck bits by plusarg).
 
 ## Targets and results
 
@@ -46,7 +46,6 @@ The ordered append unit (OAU) lets a GPU wave reserve space in an append buffer 
 
 - Port budgets: the top takes more than the written budget in 17 groups, although every pin keeps slack at the top and every partition keeps its own slack. The top times each partition through the view of its own layout, not through its budget. Holding the top's side in its flow (budgets-4) and a hold budget with a new ring split (budgets-5) closed up to eight groups each but cost the top 9 ps of setup, and were taken back (`doc/budgets.rst`). The groups are listed.
 - CI time: CI passes 29 of 29 steps from a fresh clone of commit aeed96c in 32 minutes (ci-time-4, `runs/ci_time.rst`), against an aim of about 30 and 110 minutes on `v1.0`. The intake's layout checks (12.5 minutes) and the flow beside the top's mutants (11.4 minutes) now set it.
-- The release bars have not been applied to the code after release 1.0.
 - The top's flow times the shader inputs against the mean clock of the top's own registers, and flat timing against that of every register of both levels; the two stood 15.9 ps apart on se-2's top (`runs/scan_enable_tree.rst`). Flat timing passes on the top of record, but the gap is not closed in the constraints.
 - The register file has a typical Liberty view only, so every figure that rests on it (macro paths, the partitions' views, power and drop) is an estimate.
 
