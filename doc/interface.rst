@@ -341,6 +341,10 @@ Every counter is 32 bits, stops at its largest value, and is cleared by a write 
      - ``LINE_COUNT``
      - RW
      - L2 lines sent.
+   * - 0x06
+     - ``L2W_STALL_COUNT``
+     - RW
+     - Core cycles in which a complete line waits for an ``l2w`` credit (see L2 write stall count). Added by ECO 1 in release 1.1.
 
 .. list-table:: Intake (stop 1)
    :header-rows: 1
@@ -409,6 +413,22 @@ Every counter is 32 bits, stops at its largest value, and is cleared by a write 
      - ``BIST_STATUS``
      - RO
      - [0] done, [1] fail, [31:16] fail by macro, bit ``4b+c`` for bank ``b``, column ``c``
+
+L2 write stall count
+--------------------
+
+``L2W_STALL_COUNT`` at stop 0 counts the core cycles in which the release head holds a complete line, or a complete ticket that starts one, but no ``l2w`` credit is free to send it. It comes with ECO 1 (release 1.1) and changes no port. The count follows from the port traffic alone, as below.
+
+Core cycle t is a stall cycle when both of these hold:
+
+- No credit is free. The credits that L2 has returned, counted from power-on with its grant of 8, are all spent on lines that have left or are on their way: 8 plus the cycles up to t-1 with ``l2w_credit`` high, minus the cycles up to t+5 with ``l2w_valid`` high, is zero.
+- The head ticket is complete. The head is the oldest ticket in flight that has not been released, and it is complete from cycle a+11 on, where a is the cycle in which its record was accepted on ``rec``.
+
+A ticket with bytes is released in the cycle after the decision to send its last line, and a line leaves on ``l2w_valid`` exactly 6 cycles after that decision. A ticket of size zero is released in the cycle after it is passed. It is passed in the first cycle in which it is complete, any size-zero ticket before it was passed in an earlier cycle, and the line with the last bytes of the tickets before it has been decided. Where that line carries ``MERGE_LIMIT`` tickets, the pass comes at the earliest in the cycle after its decision, and otherwise at the earliest in the cycle of the decision.
+
+Stall cycle t is in the count from cycle t+2 on, so a read whose core-side access is performed in cycle t+2 or later includes it. A clearing write performed in cycle w sets the count to 0 and wins over the stall cycle w-1, which is lost with the earlier ones. Stall cycle w is the first that counts after it, and a read in cycle w+1 returns 0.
+
+A core reset, alone or at power-on, clears the count, and no cycle before the core domain's first cycle out of reset is counted. A ring reset alone leaves the count as it is, and counting goes on through it, since the core domain stays out of reset. So the first read after a core reset or power-on returns the stall cycles since the core domain left reset, and the first read after a ring reset alone returns every stall cycle since the last core reset or clearing write.
 
 BIST
 ----
