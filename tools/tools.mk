@@ -30,3 +30,14 @@ build/$(1)/synth/$(1).v: tools/synth.tcl $(SYNTH_RTL) $(wildcard constraints/*)
 	cat build/$(1)/synth/summary.txt
 endef
 $(foreach level,$(SYNTH_LEVELS),$(eval $(call SYNTH_RULE,$(level))))
+
+# ECO 1 SYNTHESIS
+# The patched top from the ECO's copy of the sources, with the same script,
+# constraints and options as the top of record.
+build/oau_eco/synth/oau.v: build/oau_eco/src/applied tools/synth.tcl $(wildcard constraints/*)
+	rm -rf build/oau_eco/synth
+	mkdir -p build/oau_eco/synth
+	cd build/oau_eco/src && gatesyn $(CURDIR)/tools/synth.tcl oau $(CURDIR)/build/oau_eco/synth $(CURDIR)/constraints/oau_func.sdc 0 $(oau_SYNTH_OPTIONS) \
+	  > $(CURDIR)/build/oau_eco/synth/synth.log 2>&1 || { tail -30 $(CURDIR)/build/oau_eco/synth/synth.log; exit 1; }
+	awk -f tools/cells.awk build/oau_eco/synth/cells.txt > build/oau_eco/synth/summary.txt
+	cat build/oau_eco/synth/summary.txt
