@@ -22,6 +22,8 @@ STAGES := 1_floorplan 2_scan 3_pdn 4_place 5_cts 6_1_groute 6_2_route 6_3_eco 6_
 CONSTRAINTS := $(sort $(wildcard constraints/*))
 FLOW_COMMON := flow/settings.tcl flow/outline.tcl flow/load.tcl $(LAYOUT_TOOL_FILES)
 
+include eco/source.mk
+
 .PHONY: layout outline views images check-floorplan check-floorplan-cases ci ci-flow FORCE
 # The slice and the intake are laid out to GDS side by side, each on
 # FLOW_THREADS threads, and their views written from the routed layouts; the
