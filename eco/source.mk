@@ -9,7 +9,7 @@ ECO_COPIED := rtl tb tests model design.json
 ECO_INPUTS := $(ECO_PATCHES) eco/source.mk $(shell find $(ECO_COPIED) -type f | sort)
 
 .PHONY: eco-src
-eco-src: $(ECO_SRC)/applied
+eco-src: $(ECO_SRC)/applied $(ECO_DIR)/design.json
 
 $(ECO_DIR)/src.key: FORCE
 	$(call hash_key,$(ECO_INPUTS))
@@ -25,3 +25,7 @@ $(ECO_SRC)/applied: $(ECO_DIR)/src.key
 	rm -rf $(ECO_SRC)
 	mv $(ECO_SRC).new $(ECO_SRC)
 	printf '%s\n' $(ECO_PATCHES) > $@
+
+# The ECO's design description names the patched copy's files.
+$(ECO_DIR)/design.json: $(ECO_SRC)/applied scripts/eco_design.py
+	scripts/eco_design.py --src $(ECO_SRC) --out $@
