@@ -1,5 +1,5 @@
 diff --git a/tests/unit/top/run.sh b/tests/unit/top/run.sh
-index 4aea7d8..7ed803e 100755
+index 4aea7d8..e8c0b23 100755
 --- a/tests/unit/top/run.sh
 +++ b/tests/unit/top/run.sh
 @@ -181,6 +181,7 @@ other_mutant() {
@@ -49,7 +49,7 @@ index 4aea7d8..7ed803e 100755
 +  dir=$BUILD/mutant_$name
 +  rm -rf "$dir"
 +  mkdir -p "$dir/rtl"
-+  cp "$RTL"/oau_*.sv "$dir/rtl/"
++  cp "$RTL"/*.sv "$dir/rtl/"
 +  sed -i "s/$from/$to/" "$dir/rtl/$file"
 +  if cmp -s "$RTL/$file" "$dir/rtl/$file"; then
 +    echo "MISS mutant $name: pattern not found in $file"
