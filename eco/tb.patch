@@ -1,5 +1,5 @@
 diff --git a/tb/oau_tb.sv b/tb/oau_tb.sv
-index ed71b92..3297821 100644
+index ed71b92..6815d16 100644
 --- a/tb/oau_tb.sv
 +++ b/tb/oau_tb.sv
 @@ -11,6 +11,7 @@ module oau_tb;
@@ -51,9 +51,9 @@ index ed71b92..3297821 100644
 +  // may have been performed, from the header's sending to the answer's return.
 +  // It is exact where the count stands still over that time. The model knows
 +  // a cycle six cycles after it, when the line decided in it is on l2w.
-+  int unsigned     stall_reads;
-+  int unsigned     stall_exact_reads;
-+  longint unsigned stall_last_read;
++  int unsigned     stall_reads = 0;
++  int unsigned     stall_exact_reads = 0;
++  longint unsigned stall_last_read = 0;
 +
 +  task automatic stall_check(string label, bit exact = 1'b0, bit error_allowed = 1'b0);
 +    ring_result_t result;
@@ -103,13 +103,13 @@ index ed71b92..3297821 100644
    endtask
  
    task automatic end_checks();
-@@ -2173,6 +2237,262 @@ module oau_tb;
+@@ -2173,6 +2237,258 @@ module oau_tb;
      check_release_registers();
    endtask
  
 +  // L2 write stall count
-+  bit stall_churn;
-+  bit stall_churn_running;
++  bit stall_churn = 1'b0;
++  bit stall_churn_running = 1'b0;
 +
 +  function automatic int stall_size();
 +    int pick;
@@ -135,9 +135,7 @@ index ed71b92..3297821 100644
 +    while (waited < limit) begin
 +      @(negedge clk);
 +      waited++;
-+      if (scoreboard.stall_evaluated > longint'(cycles)
-+          && scoreboard.stall_total(scoreboard.stall_evaluated)
-+             - scoreboard.stall_total(scoreboard.stall_evaluated - longint'(cycles)) == longint'(cycles))
++      if (scoreboard.stall_run(cycles))
 +        return;
 +    end
 +    fail($sformatf("bench: %s: no run of %0d stall cycles", label, cycles));
@@ -150,10 +148,8 @@ index ed71b92..3297821 100644
 +    while (waited < limit) begin
 +      @(negedge clk);
 +      waited++;
-+      if (scoreboard.stall_evaluated > 20 && scoreboard.stall_head < scoreboard.tail
-+          && !scoreboard.tickets[scoreboard.stall_head].recorded
-+          && scoreboard.stall_total(scoreboard.stall_evaluated)
-+             == scoreboard.stall_total(scoreboard.stall_evaluated - 20))
++      if (scoreboard.stall_head < scoreboard.tail && !scoreboard.tickets[scoreboard.stall_head].recorded
++          && scoreboard.stall_still(20))
 +        return;
 +    end
 +    fail($sformatf("bench: %s: head not blocked by a missing record", label));
@@ -285,7 +281,7 @@ index ed71b92..3297821 100644
 +    issued.delete();
 +    credits_withheld = 1;
 +    for (int i = 0; i < 24; i++)
-+      reserve(counters[1], random_range(64, 128));
++      reserve(counters[1], 128);
 +    wait_responses();
 +    for (int i = 0; i < 12; i++)
 +      rec_queue.push_back(good_record(issued[i].ticket, issued[i].size));
@@ -332,7 +328,7 @@ index ed71b92..3297821 100644
 +    issued.delete();
 +    credits_withheld = 1;
 +    for (int i = 0; i < 24; i++)
-+      reserve(counters[0], random_range(64, 128));
++      reserve(counters[0], 128);
 +    wait_responses();
 +    for (int i = 0; i < 12; i++)
 +      rec_queue.push_back(good_record(issued[i].ticket, issued[i].size));
@@ -366,7 +362,7 @@ index ed71b92..3297821 100644
    // BIST from idle and in mid-traffic
    // A march of at least 20 operations a word (March C- over two backgrounds) on
    // 128 words at one operation a cycle cannot finish sooner than this.
-@@ -2685,7 +3005,7 @@ module oau_tb;
+@@ -2685,7 +3001,7 @@ module oau_tb;
    // Power-on values, identification, access errors and the ring's ends
    task automatic test_registers();
      logic [47:0] counter;
@@ -375,7 +371,7 @@ index ed71b92..3297821 100644
      int outcome;
      counter = 48'h0000_0900_0000;
      set_counter(counter, 24'h090000, 32'd7);
-@@ -2697,6 +3017,7 @@ module oau_tb;
+@@ -2697,6 +3013,7 @@ module oau_tb;
      ring_check(STOP_TOP, BIST_CYCLES, 32'h0);
      ring_check(STOP_TOP, RELEASE_STATUS, {4'(CREDITS), 28'h0});
      ring_check(STOP_TOP, LINE_COUNT, 32'h0);
@@ -383,7 +379,7 @@ index ed71b92..3297821 100644
      ring_check(STOP_INTAKE, INTAKE_ID, 32'h0000_0201);
      for (logic [7:0] address = CONTROL; address <= INTAKE_BIST_STATUS; address++)
        ring_check(STOP_INTAKE, address, 32'h0);
-@@ -2817,6 +3138,7 @@ module oau_tb;
+@@ -2817,6 +3134,7 @@ module oau_tb;
      scoreboard.size_count = 0;
      ring_write(STOP_TOP, LINE_COUNT, 32'h0);
      scoreboard.line_count = 0;
@@ -391,7 +387,7 @@ index ed71b92..3297821 100644
      check_error_registers();
      check_release_registers();
      for (int i = 0; i < 30; i++)
-@@ -2865,6 +3187,7 @@ module oau_tb;
+@@ -2865,6 +3183,7 @@ module oau_tb;
      power_on();
      ring_check(STOP_TOP, RELEASE_STATUS, {4'(CREDITS), 28'h0});
      ring_check(STOP_TOP, LINE_COUNT, 32'h0);
@@ -399,7 +395,7 @@ index ed71b92..3297821 100644
      ring_check(STOP_INTAKE, CONTROL, 32'h0);
      ring_sync();
      reserve(counter + 48'h100, 8);
-@@ -2904,7 +3227,7 @@ module oau_tb;
+@@ -2904,7 +3223,7 @@ module oau_tb;
      test_started = 1;
      case (test_name)
        "workload", "reservations", "records", "bad_records", "core_reset", "ring_reset", "bist", "bist_fault",
@@ -408,16 +404,16 @@ index ed71b92..3297821 100644
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      ring_sync();
-@@ -2913,6 +3236,8 @@ module oau_tb;
+@@ -2913,6 +3232,8 @@ module oau_tb;
      $display("run %s: %0d reservations, %0d responses, %0d records (%0d dropped), %0d lines, %0d bytes, %0d l2f requests, %0d ring accesses, %0d cycles",
               test_name, rsv_accepted, rsp_received, rec_accepted, scoreboard.total_drops, scoreboard.total_lines,
               scoreboard.total_bytes, l2f_requests, ring_accesses, cycle);
-+    $display("run %s: %0d L2W_STALL_COUNT reads, %0d of them exact, %0d stall cycles in the model since time 0",
++    $display("run %s: %0d L2W_STALL_COUNT reads, %0d of them exact, %0d stall cycles in the model over the run",
 +             test_name, stall_reads, stall_exact_reads, scoreboard.stall_total(scoreboard.stall_evaluated));
      if (rec_accepted < minimum_records || scoreboard.total_lines < minimum_lines || ring_accesses < minimum_ring)
        fail($sformatf("run did too little: %0d records, %0d lines, %0d ring accesses", rec_accepted,
                       scoreboard.total_lines, ring_accesses));
-@@ -3001,6 +3326,14 @@ module oau_tb;
+@@ -3001,6 +3322,14 @@ module oau_tb;
      end
    end
  
@@ -433,7 +429,7 @@ index ed71b92..3297821 100644
      wait (test_started);
      if (test_name == "registers") begin
 diff --git a/tb/oau_tb_pkg.sv b/tb/oau_tb_pkg.sv
-index a38f573..c39ff21 100644
+index a38f573..3662961 100644
 --- a/tb/oau_tb_pkg.sv
 +++ b/tb/oau_tb_pkg.sv
 @@ -14,6 +14,11 @@ package oau_tb_pkg;
@@ -459,12 +455,16 @@ index a38f573..c39ff21 100644
    } ticket_t;
  
    typedef struct {
-@@ -201,6 +210,27 @@ package oau_tb_pkg;
+@@ -201,6 +210,31 @@ package oau_tb_pkg;
      longint unsigned total_lines;
      longint unsigned total_bytes;
  
 +    // l2w_credit and l2w_valid cycles since power-on, and stall cycles since
-+    // time 0, each up to and including the cycle that indexes it
++    // the first cycle seen, each up to and including the cycle that indexes
++    // it, counted from the cycle before the first. The bench's cycle number
++    // may start anywhere in a run from a random state.
++    longint          origin;
++    bit              started;
 +    longint          credit_sum [$];
 +    longint          valid_sum [$];
 +    longint          stall_sum [$];
@@ -487,7 +487,7 @@ index a38f573..c39ff21 100644
      function void core_reset();
        tickets.delete();
        pending.delete();
-@@ -217,6 +247,9 @@ package oau_tb_pkg;
+@@ -217,6 +251,9 @@ package oau_tb_pkg;
        drop_valid = 0;
        drop_ticket = 0;
        drop_wave = 0;
@@ -497,7 +497,7 @@ index a38f573..c39ff21 100644
      endfunction
  
      function automatic longint unsigned saturate(longint unsigned value);
-@@ -289,6 +322,7 @@ package oau_tb_pkg;
+@@ -289,6 +326,7 @@ package oau_tb_pkg;
        entry = tickets[serial];
        entry.recorded = 1;
        entry.write_cycle = cycle + longint'(WINDOW_WRITE_DELAY);
@@ -505,7 +505,7 @@ index a38f573..c39ff21 100644
        lanes = $countones(mask);
        if (lanes != (entry.size + 3) / 4)
          mismatch_count = saturate(mismatch_count);
-@@ -320,10 +354,11 @@ package oau_tb_pkg;
+@@ -320,10 +358,11 @@ package oau_tb_pkg;
      endfunction
  
      function line_info_t line(logic [46:0] line_address, logic [127:0] enable, logic [1023:0] data,
@@ -518,7 +518,7 @@ index a38f573..c39ff21 100644
        info = '{default: 0};
        expected_poison = 0;
        line_count = saturate(line_count);
-@@ -350,6 +385,8 @@ package oau_tb_pkg;
+@@ -350,6 +389,8 @@ package oau_tb_pkg;
          tickets[expected.serial].delivered_any = 1;
          tickets[expected.serial].last_address = address;
          tickets[expected.serial].remaining--;
@@ -527,7 +527,7 @@ index a38f573..c39ff21 100644
          expected_poison |= tickets[expected.serial].poison;
          if (info.bytes == 0 || expected.serial < info.first_sequence)
            info.first_sequence = expected.serial;
-@@ -369,6 +406,11 @@ package oau_tb_pkg;
+@@ -369,6 +410,11 @@ package oau_tb_pkg;
                         MERGE_LIMIT));
        if (poison !== expected_poison)
          fail($sformatf("line %h poison %b, expected %b", line_address, poison, expected_poison));
@@ -539,7 +539,7 @@ index a38f573..c39ff21 100644
        advance();
        if (oldest < info.last_sequence)
          fail($sformatf("line %h carries ticket %0d while ticket %0d is not complete at L2",
-@@ -381,6 +423,100 @@ package oau_tb_pkg;
+@@ -381,6 +427,121 @@ package oau_tb_pkg;
        info.earlier_write_cycle = prefix_write_cycle;
        return info;
      endfunction
@@ -548,12 +548,19 @@ index a38f573..c39ff21 100644
 +    // Port traffic of each cycle, in every cycle; power-on clears the link's
 +    // credit count
 +    function void l2w_cycle(longint cycle, bit credit, bit valid, bit power_on);
-+      while (credit_sum.size() < cycle) begin
++      if (!started) begin
++        started = 1;
++        origin = cycle - 1;
++        stall_evaluated = origin;
++        stall_base_low = origin;
++        stall_base_high = origin;
++      end
++      while (credit_sum.size() < cycle - origin) begin
 +        credit_sum.push_back(credit_sum[$]);
 +        valid_sum.push_back(valid_sum[$]);
 +      end
-+      credit_sum.push_back(power_on ? 0 : credit_sum[cycle - 1] + longint'(credit));
-+      valid_sum.push_back(power_on ? 0 : valid_sum[cycle - 1] + longint'(valid));
++      credit_sum.push_back(power_on ? 0 : credit_sum[$] + longint'(credit));
++      valid_sum.push_back(power_on ? 0 : valid_sum[$] + longint'(valid));
 +    endfunction
 +
 +    // Moves the head past the tickets released by cycle t. A ticket with bytes
@@ -590,25 +597,25 @@ index a38f573..c39ff21 100644
 +      stall_advance(t);
 +      if (stall_head >= tail || !tickets[stall_head].recorded || t < tickets[stall_head].complete_cycle)
 +        return 0;
-+      free = longint'(CREDITS) + credit_sum[t - 1] - valid_sum[t + 5];
++      free = longint'(CREDITS) + credit_sum[t - 1 - origin] - valid_sum[t + 5 - origin];
 +      return free <= 0;
 +    endfunction
 +
 +    // Called after the lines of cycle now are taken: every decision up to
 +    // now-6 is then known
 +    function void stall_step(longint now);
-+      while (stall_evaluated < now - longint'(DECISION_DELAY)) begin
++      while (started && stall_evaluated < now - longint'(DECISION_DELAY)) begin
 +        stall_evaluated++;
-+        stall_sum.push_back(stall_sum[stall_evaluated - 1] + longint'(stall_at(stall_evaluated)));
++        stall_sum.push_back(stall_sum[$] + longint'(stall_at(stall_evaluated)));
 +      end
 +    endfunction
 +
 +    // At a core reset's entry in cycle e: every ticket is gone, and the count
 +    // holds only cycles after e
 +    function void stall_core_reset(longint e);
-+      while (stall_evaluated < e) begin
++      while (started && stall_evaluated < e) begin
 +        stall_evaluated++;
-+        stall_sum.push_back(stall_sum[stall_evaluated - 1]);
++        stall_sum.push_back(stall_sum[$]);
 +      end
 +      stall_base_low = e;
 +      stall_base_high = e;
@@ -622,9 +629,23 @@ index a38f573..c39ff21 100644
 +    endfunction
 +
 +    function longint stall_total(longint cycle);
-+      if (cycle > stall_evaluated)
++      if (cycle > stall_evaluated) begin
 +        fail($sformatf("bench: stall count of cycle %0d asked before it is known", cycle));
-+      return cycle < 0 ? 0 : stall_sum[cycle];
++        return stall_sum[$];
++      end
++      return cycle <= origin ? 0 : stall_sum[cycle - origin];
++    endfunction
++
++    // Whether each of the last cycles evaluated was a stall cycle
++    function bit stall_run(int cycles);
++      return stall_evaluated - longint'(cycles) > origin
++             && stall_sum[$] - stall_total(stall_evaluated - longint'(cycles)) == longint'(cycles);
++    endfunction
++
++    // Whether the count stood still over the last cycles evaluated
++    function bit stall_still(int cycles);
++      return stall_evaluated - longint'(cycles) > origin
++             && stall_sum[$] == stall_total(stall_evaluated - longint'(cycles));
 +    endfunction
 +
 +    // The values a read performed in cycles first to last may return
