@@ -1,5 +1,5 @@
 diff --git a/tb/oau_tb.sv b/tb/oau_tb.sv
-index ed71b92..6815d16 100644
+index ed71b92..b25d056 100644
 --- a/tb/oau_tb.sv
 +++ b/tb/oau_tb.sv
 @@ -11,6 +11,7 @@ module oau_tb;
@@ -103,7 +103,7 @@ index ed71b92..6815d16 100644
    endtask
  
    task automatic end_checks();
-@@ -2173,6 +2237,258 @@ module oau_tb;
+@@ -2173,6 +2237,301 @@ module oau_tb;
      check_release_registers();
    endtask
  
@@ -207,6 +207,46 @@ index ed71b92..6815d16 100644
 +    stall_check($sformatf("%0d tickets of 4 bytes drained", merged), 1'b1);
 +  endtask
 +
++  // Eight one-line tickets hold every credit, then two tickets of 40 bytes
++  // share a line with a third whose record is held back. The two are complete
++  // at the head with their line still open for the third, and every cycle
++  // stalls until one credit comes back and the line leaves alone.
++  task automatic stall_open_line(logic [47:0] single, logic [47:0] shared);
++    set_counter(single, single[29:6], 32'h0);
++    set_counter(shared, shared[29:6], 32'h0);
++    stall_clear("idle");
++    issued.delete();
++    auto_record = 1;
++    credits_withheld = 1;
++    for (int i = 0; i < CREDITS; i++)
++      reserve(single, 128);
++    wait_responses();
++    while (l2w_outstanding != CREDITS)
++      @(negedge clk);
++    auto_record = 0;
++    issued.delete();
++    reserve(shared, 40);
++    reserve(shared, 40);
++    reserve(shared, 16);
++    wait_responses();
++    for (int i = 0; i < 2; i++)
++      rec_queue.push_back(good_record(issued[i].ticket, issued[i].size));
++    wait_stalling("open line");
++    credit_burst_from = cycle + 1;
++    credit_burst_count = 1;
++    while (credit_burst_count != 0)
++      @(negedge clk);
++    wait_blocked("open line");
++    stall_check("two tickets in an open line", 1'b1);
++    if (stall_last_read < 40)
++      fail($sformatf("L2W_STALL_COUNT %0d after 40 cycles or more with an open line and no credit", stall_last_read));
++    credit_burst_from = -1;
++    rec_queue.push_back(good_record(issued[2].ticket, 16));
++    credits_withheld = 0;
++    drain();
++    stall_check("open line drained", 1'b1);
++  endtask
++
 +  task automatic test_l2w_stall();
 +    logic [47:0] counters [3];
 +    longint unsigned total_before;
@@ -260,6 +300,9 @@ index ed71b92..6815d16 100644
 +    // size-zero tickets at the head, behind lines of MERGE_LIMIT and of 3 tickets
 +    stall_zero_tickets(48'h0000_0710_0000, 48'h0000_0710_0040, MERGE_LIMIT);
 +    stall_zero_tickets(48'h0000_0710_0080, 48'h0000_0710_00C0, 3);
++
++    // a line left open for a ticket that is not complete
++    stall_open_line(48'h0000_0710_0100, 48'h0000_0710_0140);
 +
 +    // a clearing write that meets counted cycles
 +    auto_record = 1;
@@ -362,7 +405,7 @@ index ed71b92..6815d16 100644
    // BIST from idle and in mid-traffic
    // A march of at least 20 operations a word (March C- over two backgrounds) on
    // 128 words at one operation a cycle cannot finish sooner than this.
-@@ -2685,7 +3001,7 @@ module oau_tb;
+@@ -2685,7 +3044,7 @@ module oau_tb;
    // Power-on values, identification, access errors and the ring's ends
    task automatic test_registers();
      logic [47:0] counter;
@@ -371,7 +414,7 @@ index ed71b92..6815d16 100644
      int outcome;
      counter = 48'h0000_0900_0000;
      set_counter(counter, 24'h090000, 32'd7);
-@@ -2697,6 +3013,7 @@ module oau_tb;
+@@ -2697,6 +3056,7 @@ module oau_tb;
      ring_check(STOP_TOP, BIST_CYCLES, 32'h0);
      ring_check(STOP_TOP, RELEASE_STATUS, {4'(CREDITS), 28'h0});
      ring_check(STOP_TOP, LINE_COUNT, 32'h0);
@@ -379,7 +422,7 @@ index ed71b92..6815d16 100644
      ring_check(STOP_INTAKE, INTAKE_ID, 32'h0000_0201);
      for (logic [7:0] address = CONTROL; address <= INTAKE_BIST_STATUS; address++)
        ring_check(STOP_INTAKE, address, 32'h0);
-@@ -2817,6 +3134,7 @@ module oau_tb;
+@@ -2817,6 +3177,7 @@ module oau_tb;
      scoreboard.size_count = 0;
      ring_write(STOP_TOP, LINE_COUNT, 32'h0);
      scoreboard.line_count = 0;
@@ -387,7 +430,7 @@ index ed71b92..6815d16 100644
      check_error_registers();
      check_release_registers();
      for (int i = 0; i < 30; i++)
-@@ -2865,6 +3183,7 @@ module oau_tb;
+@@ -2865,6 +3226,7 @@ module oau_tb;
      power_on();
      ring_check(STOP_TOP, RELEASE_STATUS, {4'(CREDITS), 28'h0});
      ring_check(STOP_TOP, LINE_COUNT, 32'h0);
@@ -395,7 +438,7 @@ index ed71b92..6815d16 100644
      ring_check(STOP_INTAKE, CONTROL, 32'h0);
      ring_sync();
      reserve(counter + 48'h100, 8);
-@@ -2904,7 +3223,7 @@ module oau_tb;
+@@ -2904,7 +3266,7 @@ module oau_tb;
      test_started = 1;
      case (test_name)
        "workload", "reservations", "records", "bad_records", "core_reset", "ring_reset", "bist", "bist_fault",
@@ -404,7 +447,7 @@ index ed71b92..6815d16 100644
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      ring_sync();
-@@ -2913,6 +3232,8 @@ module oau_tb;
+@@ -2913,6 +3275,8 @@ module oau_tb;
      $display("run %s: %0d reservations, %0d responses, %0d records (%0d dropped), %0d lines, %0d bytes, %0d l2f requests, %0d ring accesses, %0d cycles",
               test_name, rsv_accepted, rsp_received, rec_accepted, scoreboard.total_drops, scoreboard.total_lines,
               scoreboard.total_bytes, l2f_requests, ring_accesses, cycle);
@@ -413,7 +456,7 @@ index ed71b92..6815d16 100644
      if (rec_accepted < minimum_records || scoreboard.total_lines < minimum_lines || ring_accesses < minimum_ring)
        fail($sformatf("run did too little: %0d records, %0d lines, %0d ring accesses", rec_accepted,
                       scoreboard.total_lines, ring_accesses));
-@@ -3001,6 +3322,14 @@ module oau_tb;
+@@ -3001,6 +3365,14 @@ module oau_tb;
      end
    end
  
