@@ -1,5 +1,5 @@
 diff --git a/tb/oau_tb.sv b/tb/oau_tb.sv
-index ed71b92..b25d056 100644
+index ed71b92..15cd094 100644
 --- a/tb/oau_tb.sv
 +++ b/tb/oau_tb.sv
 @@ -11,6 +11,7 @@ module oau_tb;
@@ -103,7 +103,7 @@ index ed71b92..b25d056 100644
    endtask
  
    task automatic end_checks();
-@@ -2173,6 +2237,301 @@ module oau_tb;
+@@ -2173,6 +2237,300 @@ module oau_tb;
      check_release_registers();
    endtask
  
@@ -251,7 +251,6 @@ index ed71b92..b25d056 100644
 +    logic [47:0] counters [3];
 +    longint unsigned total_before;
 +    longint unsigned stable;
-+    int rounds;
 +    for (int i = 0; i < 3; i++) begin
 +      counters[i] = 48'h0000_0700_0000 + 48'(i) * 48'h40;
 +      set_counter(counters[i], 24'h070000 + 24'(i), 32'd5 + 32'(i) * 32'd1000);
@@ -405,7 +404,7 @@ index ed71b92..b25d056 100644
    // BIST from idle and in mid-traffic
    // A march of at least 20 operations a word (March C- over two backgrounds) on
    // 128 words at one operation a cycle cannot finish sooner than this.
-@@ -2685,7 +3044,7 @@ module oau_tb;
+@@ -2685,7 +3043,7 @@ module oau_tb;
    // Power-on values, identification, access errors and the ring's ends
    task automatic test_registers();
      logic [47:0] counter;
@@ -414,7 +413,7 @@ index ed71b92..b25d056 100644
      int outcome;
      counter = 48'h0000_0900_0000;
      set_counter(counter, 24'h090000, 32'd7);
-@@ -2697,6 +3056,7 @@ module oau_tb;
+@@ -2697,6 +3055,7 @@ module oau_tb;
      ring_check(STOP_TOP, BIST_CYCLES, 32'h0);
      ring_check(STOP_TOP, RELEASE_STATUS, {4'(CREDITS), 28'h0});
      ring_check(STOP_TOP, LINE_COUNT, 32'h0);
@@ -422,7 +421,7 @@ index ed71b92..b25d056 100644
      ring_check(STOP_INTAKE, INTAKE_ID, 32'h0000_0201);
      for (logic [7:0] address = CONTROL; address <= INTAKE_BIST_STATUS; address++)
        ring_check(STOP_INTAKE, address, 32'h0);
-@@ -2817,6 +3177,7 @@ module oau_tb;
+@@ -2817,6 +3176,7 @@ module oau_tb;
      scoreboard.size_count = 0;
      ring_write(STOP_TOP, LINE_COUNT, 32'h0);
      scoreboard.line_count = 0;
@@ -430,7 +429,7 @@ index ed71b92..b25d056 100644
      check_error_registers();
      check_release_registers();
      for (int i = 0; i < 30; i++)
-@@ -2865,6 +3226,7 @@ module oau_tb;
+@@ -2865,6 +3225,7 @@ module oau_tb;
      power_on();
      ring_check(STOP_TOP, RELEASE_STATUS, {4'(CREDITS), 28'h0});
      ring_check(STOP_TOP, LINE_COUNT, 32'h0);
@@ -438,7 +437,7 @@ index ed71b92..b25d056 100644
      ring_check(STOP_INTAKE, CONTROL, 32'h0);
      ring_sync();
      reserve(counter + 48'h100, 8);
-@@ -2904,7 +3266,7 @@ module oau_tb;
+@@ -2904,7 +3265,7 @@ module oau_tb;
      test_started = 1;
      case (test_name)
        "workload", "reservations", "records", "bad_records", "core_reset", "ring_reset", "bist", "bist_fault",
@@ -447,7 +446,7 @@ index ed71b92..b25d056 100644
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      ring_sync();
-@@ -2913,6 +3275,8 @@ module oau_tb;
+@@ -2913,6 +3274,8 @@ module oau_tb;
      $display("run %s: %0d reservations, %0d responses, %0d records (%0d dropped), %0d lines, %0d bytes, %0d l2f requests, %0d ring accesses, %0d cycles",
               test_name, rsv_accepted, rsp_received, rec_accepted, scoreboard.total_drops, scoreboard.total_lines,
               scoreboard.total_bytes, l2f_requests, ring_accesses, cycle);
@@ -456,7 +455,7 @@ index ed71b92..b25d056 100644
      if (rec_accepted < minimum_records || scoreboard.total_lines < minimum_lines || ring_accesses < minimum_ring)
        fail($sformatf("run did too little: %0d records, %0d lines, %0d ring accesses", rec_accepted,
                       scoreboard.total_lines, ring_accesses));
-@@ -3001,6 +3365,14 @@ module oau_tb;
+@@ -3001,6 +3364,14 @@ module oau_tb;
      end
    end
  
