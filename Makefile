@@ -370,3 +370,5 @@ intake-views: $(BUILD)/oau_intake/views/oau_intake.lef
 top-views: $(BUILD)/oau/views/oau.lef
 
 FORCE:
+
+include eco/layout.mk
