@@ -414,7 +414,22 @@ proc splice_flop {chains inst} {
         }
     }
     lassign $best index position sink
+
+    # Delay cells and buffers that serve the link alone stay in front of its
+    # sink: the new flop goes in ahead of them, because they pad a link
+    # between clock branches that the new flop's own link does not cross.
     set net [$sink getNet]
+    while 1 {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} break
+        set cell [$driver getInst]
+        if {![regexp {^(HB|BUF)} [[$cell getMaster] getName]]} break
+        set sink [$cell findITerm A]
+        set net [$sink getNet]
+    }
     $sink disconnect
     [$inst findITerm SI] connect $net
     set output [$inst findITerm QN]
@@ -497,6 +512,19 @@ proc write_eco_figures {path start removed touched} {
     puts $channel "nets_rerouted [llength $touched]"
     dict for {key values} $figures {
         puts $channel "$key [lsort -unique $values]"
+    }
+    close $channel
+
+    # Names for the sign-off's frozen exceptions: removed start cells and
+    # the added flops, which join the clock tree.
+    set channel [open [file rootname $path].names w]
+    foreach record $removed {
+        puts $channel "removed [lindex $record 0]"
+    }
+    foreach inst [$block getInsts] {
+        if {![dict exists $start [$inst getName]] && [[$inst getMaster] isSequential]} {
+            puts $channel "flop [$inst getName]"
+        }
     }
     close $channel
 }

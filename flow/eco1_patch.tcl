@@ -224,10 +224,14 @@ for {set round 0} {$round < 3} {incr round} {
     global_route -end_incremental -congestion_report_file $layout_dir/eco1_1_patch.congestion.rpt
 }
 
+# Hold is repaired to a wider margin than the flow's, because sign-off's
+# derates took 10 ps more than this stage's estimate from a spliced scan
+# link whose two flops hang on different clock leaves.
+set eco_hold_margin 20.0                 ;# ps
 global_route -start_incremental
 hold_start $start_cells
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
 set_dont_use $hold_delay_cells
 release_start $start_cells
 join_new_regions $start_groups
