@@ -41,7 +41,9 @@ $(ECO_LAYOUT)/6_3_eco.odb: $(ECO_LAYOUT)/6_3_eco.key
 # FINAL
 # The frozen final stage on the ECO's folder: fill, netlist, extraction and
 # the functional mode's report. The other modes, and all three on the top
-# of record for comparison, are reported from the same extractions.
+# of record for comparison, are reported from the same extractions. The
+# start's reports follow the patch stage's key, which stands for the top of
+# record, because a rule on a file of record would rebuild the record.
 $(ECO_LAYOUT)/6_final.key: FORCE $(ECO_LAYOUT)/6_3_eco.odb
 	$(call hash_key,flow/final.tcl flow/report_final.tcl flow/clock_slew.tcl flow/parasitics.tcl flow/extract.tcl $(ECO_LAYOUT)/6_3_eco.key $(FLOW_COMMON) flow/oau.cfg.tcl $(CONSTRAINTS))
 
@@ -56,7 +58,7 @@ $(ECO_LAYOUT)/$(1)_$(2).rpt: $(4) flow/eco1_report.tcl flow/report_final.tcl $(C
 endef
 $(foreach mode,$(ECO_MODES),\
   $(eval $(call ECO_REPORT_RULE,eco,$(mode),$(ECO_LAYOUT)/6_final,$(ECO_LAYOUT)/6_final.odb)) \
-  $(eval $(call ECO_REPORT_RULE,start,$(mode),$(call layout_of,oau,6_final),$(call layout_of,oau,6_final.key))))
+  $(eval $(call ECO_REPORT_RULE,start,$(mode),$(call layout_of,oau,6_final),$(ECO_LAYOUT)/eco1_1_patch.key)))
 
 # GDS
 # An explicit rule, because the pattern rule adds the partitions only for
@@ -86,3 +88,11 @@ $(ECO_LAYOUT)/eco1.report: $(ECO_REPORTS) $(ECO_LAYOUT)/6_3_eco.odb scripts/eco_
 	scripts/eco_report.py --layout $(ECO_LAYOUT) --start-chains $(call layout_of,oau,scan_chains.json) \
 	  --modes $(ECO_MODES) --out $@
 	cat $@
+
+# SCAN SHIFT
+# The simulator shifts through every chain of the ECO's netlist and its
+# partitions, with the ECO's own chain list.
+.PHONY: eco-scan-check
+eco-scan-check: $(ECO_LAYOUT)/6_final.odb
+	tools/scan_shift.sh oau $(ECO_DIR)/checks/scan $(ECO_LAYOUT)/6_final.v $(ECO_LAYOUT)/scan_chains.json \
+	  $(foreach part,$(PARTITIONS),$(call layout_of,$(part),6_final.v):$(call layout_of,$(part),scan_chains.json))

@@ -367,7 +367,7 @@ proc write_chains {chains path} {
     set entries {}
     foreach chain $chains {
         lassign $chain index clock names
-        set quoted [join [lmap name $names { string cat \" $name \" }] {, }]
+        set quoted [join [lmap name $names { string cat \" [string map {\\[ [ \\] ]} $name] \" }] {, }]
         lappend entries "    \{\"index\": $index, \"scan_in\": \"scan_in\[$index\]\", \"scan_out\": \"scan_out\[$index\]\", \"clock\": \"$clock\", \"length\": [llength $names],\n     \"flops\": \[$quoted\]\}"
     }
     puts $channel "\{\n  \"design\": \"[[ord::get_db_block] getName]\",\n  \"cell\": \"SDFH\",\n  \"inverting_stages\": true,\n  \"chains\": \[\n[join $entries ",\n"]\n  \]\n\}"
@@ -496,16 +496,29 @@ proc write_eco_figures {path start removed touched} {
     set block [ord::get_db_block]
     set added 0
     set resized 0
+    set kinds {flops 0 cone_gates 0 taps 0 repair_cells 0}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $start $name]} {
             incr added
+            if {[[$inst getMaster] isSequential]} {
+                dict incr kinds flops
+            } elseif {[regexp {^eco1_tap_} $name]} {
+                dict incr kinds taps
+            } elseif {[regexp {(^|\.)eco1_\d+$} $name]} {
+                dict incr kinds cone_gates
+            } else {
+                dict incr kinds repair_cells
+            }
         } elseif {[[$inst getMaster] getName] ne [lindex [dict get $start $name] 3]} {
             incr resized
         }
     }
     set channel [open $path w]
     puts $channel "cells_added $added"
+    dict for {kind count} $kinds {
+        puts $channel "added_$kind $count"
+    }
     puts $channel "cells_removed [llength $removed]"
     puts $channel "cells_resized $resized"
     puts $channel "cells_moved [llength [moved_cells $start]]"
@@ -519,11 +532,11 @@ proc write_eco_figures {path start removed touched} {
     # the added flops, which join the clock tree.
     set channel [open [file rootname $path].names w]
     foreach record $removed {
-        puts $channel "removed [lindex $record 0]"
+        puts $channel "removed [string map {\\[ [ \\] ]} [lindex $record 0]]"
     }
     foreach inst [$block getInsts] {
         if {![dict exists $start [$inst getName]] && [[$inst getMaster] isSequential]} {
-            puts $channel "flop [$inst getName]"
+            puts $channel "flop [string map {\\[ [ \\] ]} [$inst getName]]"
         }
     }
     close $channel

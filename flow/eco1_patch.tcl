@@ -94,9 +94,12 @@ proc eco_gate {name master_name out_pin net_index inputs} {
 }
 
 # New flops are the scan twins of what synthesis gives, as in the scan stage.
+# The database keeps a bracket in a flop's name escaped, as the DEF and the
+# extraction's SPEF write it.
 proc eco_register {name master_name} {
     global block new_cells scan_twins
     regexp {^(\w+)_ASAP7_75t_(\w+)$} $master_name -> kind vt
+    set name [string map {[ \\[ ] \\]} $name]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $scan_twins $kind]_ASAP7_75t_$vt] $name]
     lappend new_cells $inst
 }

@@ -91,18 +91,24 @@ def main():
 
     lines = ["ECO 1 layout figures", ""]
     lines.append("Cells and nets")
-    lines.append(f"  registers new:            {re.search(r'new registers (\d+)', cones).group(1)}")
-    lines.append(f"  register inputs changed:  {re.search(r'changed register inputs (\d+)', cones).group(1)}")
-    lines.append(f"  gates of the new cones:   {re.search(r'gates of the new cones (\d+)', cones).group(1)}")
-    for key in ("cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_rerouted"):
-        lines.append(f"  {key.replace('_', ' ') + ':':26}{figures[key]}")
+    counts = [re.search(pattern, cones).group(1) for pattern in
+              (r"new registers (\d+)", r"changed register inputs (\d+)", r"gates of the new cones (\d+)")]
+    lines.append(f"  registers new:            {counts[0]}")
+    lines.append(f"  register inputs changed:  {counts[1]}")
+    lines.append(f"  gates of the new cones:   {counts[2]}")
+    for key in ("cells_added", "added_flops", "added_cone_gates", "added_taps", "added_repair_cells",
+                "cells_removed", "cells_resized", "cells_moved", "nets_rerouted"):
+        if key not in figures:
+            fail(f"no {key} in the patch stage's figures")
+        label = key.replace("added_", "  of which ").replace("_", " ") + ":"
+        lines.append(f"  {label:26}{figures[key]}")
     lines.append(f"  router violations at the end of routing: {drc[-1]}")
     lines.append("")
     lines.append("Scan chains")
     for index in changed_chains:
         old, new = before[index], after[index]
         added = [name for name in new["flops"] if name not in set(old["flops"])]
-        lines.append(f"  chain {index} ({new['clock']}): {old['length']} -> {new['length']} flops, new: {', '.join(added)}")
+        lines.append(f"  chain {index} ({new['clock']}): {old['length']} -> {new['length']} flops, {len(added)} new: {', '.join(added)}")
     lines.append("")
     lines.append("Clock leaves used")
     for net in figures["leaves_CLK"].split():
