@@ -1,15 +1,4 @@
 #!/usr/bin/env python3
-"""Fan-in cones of the registers that a functional change touches.
-
-Compares every register, output port and partition input of the netlist of
-record with the resynthesized one by the structure of its fan-in cone,
-up to registers, ports and partition pins, which keep their names. For each
-changed or new endpoint it writes the gates of its new cone as Tcl calls
-that flow/eco1_patch.tcl applies to the routed database. A net of the new
-cone whose cone equals that of a net of record that still stands in the
-database, driven by the same gate, is taken from the database instead.
-"""
-
 import argparse
 import gzip
 import random
@@ -239,7 +228,7 @@ class Cones:
 # Endpoints whose signatures agree but whose supports differ are proved
 # equal by SAT in Yosys, one miter each.
 
-def cone_verilog(netlist, cones, net, module):
+def cone_verilog(netlist, cones, net):
     names = {}
     body = []
     leaves = set()
@@ -276,8 +265,8 @@ def prove_equal(pairs, cones, old, new, folder):
     text = []
     script = []
     for index, (end, old_net, new_net) in enumerate(pairs):
-        old_ports, old_lines, old_out = cone_verilog(old, cones, old_net, f"old{index}")
-        new_ports, new_lines, new_out = cone_verilog(new, cones, new_net, f"new{index}")
+        old_ports, old_lines, old_out = cone_verilog(old, cones, old_net)
+        new_ports, new_lines, new_out = cone_verilog(new, cones, new_net)
         ports = sorted(set(old_ports) | set(new_ports))
         for name, lines, out in ((f"old{index}", old_lines, old_out), (f"new{index}", new_lines, new_out)):
             header = ", ".join([f"input {port}" for port in ports] + ["output y"])
@@ -398,7 +387,6 @@ def main():
     new_net_ids = {}
     gates = []
     reused = set()
-    leaves = set()
 
     def source(net):
         number = (new_signature[net], new_support[net])
@@ -407,11 +395,9 @@ def main():
             sys.exit(f"eco_cones: {net} of the new netlist has no driver")
         instance, pin = driver
         if instance == "":
-            leaves.add(("port", pin))
             return f"port {tcl_word(pin)}"
         master = new.instances[instance][0]
         if new.is_register(instance) or new.is_partition(instance):
-            leaves.add(("pin", instance, pin))
             return f"pin {tcl_word(instance)} {pin}"
         if number in reusable:
             reused.add(reusable[number])

@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""Figures of a layout ECO, from its stage files and its final reports.
-
-Reads the patch stage's figures and cone report, the chain lists before and
-after, and the final reports of every mode on the start and on the ECO, and
-writes one short text report. A missing file, section or figure stops it.
-"""
-
 import argparse
 import json
 import re
