@@ -88,14 +88,16 @@ went from 237 to 269 flops and chain 3 from 942 to 943, so chain 3's
 complement. The new flops hang on seven leaves of the west column's tree
 and one of the east strip's.
 
-Sign-off passed equiv, structure, slack, clocks, electrical and
-parasitics, and frozen with the 72 removed cells and the 33 new flops as
-its exceptions. The scan shift simulation passed 62 of 62 chains with the
+Sign-off passed equiv, structure, slack, clocks, electrical,
+parasitics, placement, grid, macros, routing, DRC (188 of the die's 936
+windows, as its deck draws them) and LVS, and frozen with the 72 removed
+cells and the 33 new flops as its exceptions. The first DRC run was killed
+for want of memory while other jobs ran on the machine, and the second
+passed. The scan shift simulation passed 62 of 62 chains with the
 ECO's chain list, and failed chains 1 and 3 with the chain list of record.
 The whole ECO, from the start database to the views, takes about two
 minutes (patch 20 s, route 10 s, final stage 23 s, reports, GDS and views
 61 s).
 
 Not run on the ECO: the bench, gate-level simulation, mutants, coverage,
-crossings, IR drop and power, and the ECO's test map. DRC and LVS are
-recorded below if they finished.
+crossings, IR drop and power, and the ECO's test map.
