@@ -12,7 +12,8 @@ shift 3
 root=$(cd "$(dirname "$0")/.." && pwd)
 kit=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
 rtl=${BIST_RTL:-$root/rtl}
-bench=("$root/tb/oau_tb_pkg.sv" "$root/tb/oau_tb.sv")
+bench_dir=${BIST_BENCH:-$root/tb}
+bench=("$bench_dir/oau_tb_pkg.sv" "$bench_dir/oau_tb.sv")
 model=$rtl/models/fakeregfile_128x64.sv
 
 command -v poppy >/dev/null || { echo "bist_fault: FAIL, poppy is not on PATH"; exit 1; }

@@ -12,6 +12,7 @@ chains=$4
 shift 4
 root=$(cd "$(dirname "$0")/.." && pwd)
 kit=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
+rtl=${SCAN_RTL:-$root/rtl}
 
 command -v poppy >/dev/null || { echo "scan_shift: FAIL, poppy is not on PATH"; exit 1; }
 partitions=()
@@ -26,8 +27,8 @@ done
 
 mkdir -p "$out"
 python3 "$root/tests/scan/scan_bench.py" --level "$level" --netlist "$netlist" --chains "$chains" \
-  "${partitions[@]}" --package "$root/rtl/oau_pkg.sv" --kit "$kit" \
-  --macro "$root/rtl/models/fakeregfile_128x64.sv" --out "$out" ||
+  "${partitions[@]}" --package "$rtl/oau_pkg.sv" --kit "$kit" \
+  --macro "$rtl/models/fakeregfile_128x64.sv" --out "$out" ||
   { echo "scan_shift: FAIL, no bench for $level"; exit 1; }
 
 # The kit's models run in four states without their specify blocks, so a

@@ -8,7 +8,7 @@ fi
 rtl=$1
 out=$2
 root=$(cd "$(dirname "$0")/.." && pwd)
-bench=$root/tests/xcheck/oau_xcheck_tb.sv
+bench=${XCHECK_BENCH:-$root/tests/xcheck/oau_xcheck_tb.sv}
 icg_model=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 command -v poppy >/dev/null || { echo "xcheck: FAIL, poppy is not on PATH"; exit 1; }
