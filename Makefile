@@ -285,16 +285,19 @@ handoff-cases:
 	@echo "handoff-cases: PASS, the check failed on the empty and the missing file alone, and the keep-out cut on each of its bad cases"
 
 # TEST MAP
-# doc/test_map.rst is written from the routed netlists of every level;
-# test-map-check fails where the committed file differs from them. Neither
-# rebuilds a layout.
-TEST_MAP := scripts/test_map.py $(foreach lef,$(CELL_LEFS),--lef $(lef)) $(foreach part,$(PARTITIONS),--partition $(part))
+# The map of record is written from the routed netlists of every level of
+# record; test-map-check fails where the committed file differs from them.
+# Neither rebuilds a layout. doc/test_map.rst is the released top's map,
+# which eco/checks.mk writes and checks.
+TEST_MAP_COMMAND := scripts/test_map.py $(foreach lef,$(CELL_LEFS),--lef $(lef)) $(foreach part,$(PARTITIONS),--partition $(part))
+TEST_MAP := $(TEST_MAP_COMMAND) --title 'Test map of release 1.0' --release 1.0
+TEST_MAP_DOC := doc/test_map_1_0.rst
 .PHONY: test-map test-map-check test-map-cases
 test-map:
-	$(TEST_MAP) --build $(BUILD)
+	$(TEST_MAP) --build $(BUILD) --doc $(TEST_MAP_DOC)
 
 test-map-check:
-	$(TEST_MAP) --build $(BUILD) --check
+	$(TEST_MAP) --build $(BUILD) --doc $(TEST_MAP_DOC) --check
 
 # A map with one chain length changed must fail the check, and a slice
 # netlist with one scan input tied low must stop the generator.

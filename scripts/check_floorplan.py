@@ -244,7 +244,7 @@ def check_level(level, args, masters, report):
     settings = read_settings(os.path.join(args.flow, f"{level}.cfg.tcl"))
     outline = read_settings(os.path.join(args.flow, "outline.tcl"))
     sections = ("DIEAREA", "COMPONENTS", "PINS", "NETS") + (("BLOCKAGES",) if level in ("oau_slice", "oau") else ())
-    placed = read_def(os.path.join(layout, "4_place.def"), need=sections)
+    placed = read_def(os.path.join(layout, f"{args.stage}.def"), need=sections)
     die = placed["die"]
 
     # UTILIZATION
@@ -365,8 +365,9 @@ def check_level(level, args, masters, report):
 
     # ROUTED SCAN ENABLE TREE
     # The repairs on the routes and the ECO can still add repeaters to it.
-    routed = read_def(os.path.join(layout, "6_final.def"))
-    check_scan_enable(level, routed, report, "routed scan enable tree")
+    if args.stage != "6_final":
+        routed = read_def(os.path.join(layout, "6_final.def"))
+        check_scan_enable(level, routed, report, "routed scan enable tree")
 
 
 def blocked(design, box, report, level, what):
@@ -595,6 +596,8 @@ def main():
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--stage", default="4_place", help="the layout held to the targets; a level made by an ECO "
+                        "on its routed database has only 6_final")
     parser.add_argument("levels", nargs="+", choices=sorted(MAX_LAYER))
     args = parser.parse_args()
 
