@@ -471,14 +471,15 @@ def check_channels(level, placed, masters, report):
 
 
 def source_net(net, placed, components, net_of):
-    """The net behind the buffers and inverter pairs that repair puts into a chain link, and its inversions."""
+    """The net behind the buffers, hold buffers and inverter pairs that repair puts into a chain link or that
+    the clock tree puts before a flop, and its inversions."""
     inversions = 0
     for _ in range(64):
         if net is None:
             return None, inversions
         drivers = [(unescape(c), components.get(unescape(c), {}).get("master", ""))
                    for c, pin in placed["nets"].get(net, []) if pin == "Y" and c != "PIN"]
-        if not drivers or not drivers[0][1].startswith(("BUF", "INV")):
+        if not drivers or not drivers[0][1].startswith(("BUF", "HB", "INV")):
             return net, inversions
         inversions += drivers[0][1].startswith("INV")
         net = net_of.get((drivers[0][0], "A"))
@@ -524,7 +525,7 @@ def check_chains(level, placed, masters, path, report):
         source, inversions = source_net(net_of.get(("PIN", chain["scan_out"])), placed, components, net_of)
         if previous is not None and (source != previous or inversions % 2):
             problems.append(f"{label}: {chain['scan_out']} is not driven by the chain's last flop")
-        clock_nets = {net_of.get((flop, "CLK")) for flop in flops}
+        clock_nets = {source_net(net_of.get((flop, "CLK")), placed, components, net_of)[0] for flop in flops}
         if chain["clock"] == "ring_clk" and any(net and not net.startswith("ring_clk") for net in clock_nets):
             problems.append(f"{label}: ring chain holds flops on {sorted(n for n in clock_nets if n)}")
     missing = scan_flops - seen
