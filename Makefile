@@ -47,18 +47,21 @@ ci:
 	scripts/ci.sh
 
 # SIGN-OFF
-# Every level from a clean build to GDS and the hand-off views, the sign-off
-# command on each level in turn (the partitions first, as the top reads
-# their runs), then the project's own checks. Every step runs, also after
-# one fails, and the run fails if any did.
-SIGNOFF_LEVELS := oau_slice oau_intake oau
+# Every level from a clean build to GDS, the ECO's top on the top of record
+# and the hand-off views, the sign-off command on each level in turn (the
+# partitions first, as both tops read their runs, and the ECO's top last),
+# then the project's own checks, those of the ECO's top last. Every step
+# runs, also after one fails, and the run fails if any did.
+SIGNOFF_LEVELS := oau_slice oau_intake oau oau_eco
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, --release judges the release bars.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-floorplan xcheck scan-check bist-fault bist-fault-gates timing-flat timing-skew timing-slvt timing-macro port-budgets test-map-check
+OWN_CHECKS = check-floorplan xcheck scan-check bist-fault bist-fault-gates timing-flat timing-skew timing-slvt timing-macro port-budgets test-map-check \
+  $(ECO_OWN_CHECKS)
 .PHONY: signoff
 signoff:
 	$(MAKE) synth
 	$(MAKE) layout
+	$(MAKE) eco-stage
 	$(MAKE) handoff
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
@@ -194,6 +197,11 @@ $(foreach level,$(PARTITIONS) oau,$(eval $(call VIEWS_RULE,$(level))))
 # integration notes. The copy goes on past a missing file, so that the check
 # at the end lists every file that is missing or empty.
 #
+# The top handed off is the ECO's, release 1.1, which make signoff builds
+# before the hand-off; this rule does not rebuild it. The top of record
+# stays in the build and goes out only with HANDOFF_TOP=$(BUILD)/oau, so
+# that integration never receives two tops of one name.
+#
 # The top's abstract is handed off with the thermal monitor's keep-out cut
 # out of its obstructions on the layers that the routed top and its
 # partitions leave free there; the build's own view stays as written. Where
@@ -214,24 +222,26 @@ LEF_KEEPOUT := openroad -no_splash -python -exit scripts/lef_keepout.py \
   $(foreach part,$(PARTITIONS),--partition $(part)=$(BUILD)/$(part)/layout/6_final.def)
 TOP_DEF := $(call layout_of,$(top_DESIGN),6_final.def)
 TOP_ABSTRACT := $(BUILD)/$(top_DESIGN)/views/$(top_DESIGN).lef
+HANDOFF_TOP ?= $(ECO_DIR)
 
 .PHONY: handoff handoff-check handoff-cases
-handoff: $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/views/$(level).lef $(call layout_of,$(level),6_final.gds))
+handoff: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef $(call layout_of,$(level),6_final.gds))
 	rm -rf $(HANDOFF)
 	for level in $(HANDOFF_LEVELS); do \
 	  dir=$(HANDOFF)/$$level; mkdir -p $$dir/constraints; \
-	  cp $(BUILD)/$$level/layout/6_final.gds $$dir/$$level.gds; \
-	  cp $(BUILD)/$$level/layout/6_final.v $$dir/$$level.v; \
-	  cp $(BUILD)/$$level/layout/6_final.spef $$dir/$$level.spef; \
-	  [ $$level = $(top_DESIGN) ] || cp $(BUILD)/$$level/views/$$level.lef $$dir/; \
+	  source=$(BUILD)/$$level; [ $$level != $(top_DESIGN) ] || source=$(HANDOFF_TOP); \
+	  cp $$source/layout/6_final.gds $$dir/$$level.gds; \
+	  cp $$source/layout/6_final.v $$dir/$$level.v; \
+	  cp $$source/layout/6_final.spef $$dir/$$level.spef; \
+	  [ $$level = $(top_DESIGN) ] || cp $$source/views/$$level.lef $$dir/; \
 	  for corner in $(HANDOFF_CORNERS); do \
-	    cp $(BUILD)/$$level/views/$${level}_$$corner.lib $(BUILD)/$$level/views/$${level}_$$corner.insertion.tcl $$dir/; \
+	    cp $$source/views/$${level}_$$corner.lib $$source/views/$${level}_$$corner.insertion.tcl $$dir/; \
 	  done; \
 	  for mode in $(HANDOFF_MODES); do cp constraints/$${level}_$$mode.sdc $$dir/constraints/; done; \
 	  cp constraints/$${level}_ports.tcl $(addprefix constraints/,$(HANDOFF_SOURCED)) $$dir/constraints/; \
 	done; true
 	cp $(addprefix doc/,$(HANDOFF_DOCS)) $(HANDOFF)/ || true
-	set -o pipefail; $(LEF_KEEPOUT) --def $(TOP_DEF) --abstract $(TOP_ABSTRACT) \
+	set -o pipefail; $(LEF_KEEPOUT) --def $(HANDOFF_TOP)/layout/6_final.def --abstract $(HANDOFF_TOP)/views/$(top_DESIGN).lef \
 	  --out $(HANDOFF)/$(top_DESIGN)/$(top_DESIGN).lef 2>&1 | grep -v '^\[INFO ODB' || true
 	$(MAKE) --no-print-directory handoff-check
 
@@ -373,3 +383,5 @@ intake-views: $(BUILD)/oau_intake/views/oau_intake.lef
 top-views: $(BUILD)/oau/views/oau.lef
 
 FORCE:
+
+include eco/checks.mk
