@@ -10,6 +10,8 @@ level=$1
 netlist=$2
 root=$(cd "$(dirname "$0")/.." && pwd)
 threads=${EQUIV_THREADS:-4}
+rtl=${EQUIV_RTL:-rtl}
+synth=${EQUIV_SYNTH:-build/$level/synth}
 budget=${EQUIV_BUDGET_S:-600}
 start=$(date +%s.%N)
 
@@ -33,8 +35,8 @@ for tool in gatesyn eqcheck; do
   command -v "$tool" >/dev/null || finish FAIL "$tool is not on PATH" || exit 1
 done
 [ -n "$netlist" ] || finish FAIL "no netlist given, and no stage netlist in build/$level/layout" || exit 1
-stages=$(realpath -q "$root/build/$level/synth/stages") || true
-for file in "$netlist" "$stages/hints.lec" "$root/rtl/$level.sv"; do
+stages=$(realpath -q "$root/$synth/stages") || true
+for file in "$netlist" "$stages/hints.lec" "$root/$rtl/$level.sv"; do
   [ -f "$file" ] || finish FAIL "missing $file" || exit 1
 done
 
@@ -56,9 +58,9 @@ done
 # The top is compared with its partitions as black boxes on both sides.
 # scan_out is tied low in the RTL and driven by the chains in the netlist,
 # so it leaves both designs.
-sources=("rtl/oau_pkg.sv")
-for file in "$root"/rtl/*.sv; do
-  [ "$file" = "$root/rtl/oau_pkg.sv" ] || sources+=("rtl/$(basename "$file")")
+sources=("$rtl/oau_pkg.sv")
+for file in "$root/$rtl"/*.sv; do
+  [ "$file" = "$root/$rtl/oau_pkg.sv" ] || sources+=("$rtl/$(basename "$file")")
 done
 ref_options=(--top "$level" --ignore-assertions --remove-port scan_out --threads "$threads")
 if [ "$level" = oau ]; then
