@@ -10,6 +10,8 @@ Hand-off views
 
 ``make handoff`` writes the views of every level into ``build/handoff``, one folder a level (``oau``, ``oau_intake``, ``oau_slice``), and ends with a check that lists every expected file that is missing or empty (none of the 57 in signoff-11). The top's abstract is the flow's with the thermal monitor's keep-out cut out of it (see Thermal monitor keep-out).
 
+From release 1.1 the ``oau`` folder holds the top made by ECO 1 on the routed top of release 1.0, with the partitions of release 1.0 unchanged. Its sign-off holds its ports, pins, outline, placement and clock tree to those of release 1.0. The top of release 1.0 is not handed over beside it, so that one hand-off never holds two tops of one name. The test map describes the top handed over, and the map of release 1.0 is kept as Test map of release 1.0. The figures in these notes are those of release 1.0 until ECO 1 is signed off.
+
 .. list-table::
    :header-rows: 1
 

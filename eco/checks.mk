@@ -5,7 +5,6 @@
 # lengthened chain.
 ECO_LAYOUT_TARGET ?=
 ECO_LAYOUT := $(ECO_DIR)/layout
-ECO_VIEWS := $(ECO_DIR)/views
 ECO_NETLIST := $(ECO_DIR)/synth/oau.v
 ECO_RELEASE := 1.1
 
@@ -35,10 +34,13 @@ ECO_CHECKS := $(ECO_DIR)/checks
 ECO_OWN_CHECKS := eco-check-floorplan eco-xcheck eco-scan-check eco-bist-fault eco-bist-fault-gates \
   eco-timing-flat eco-timing-skew eco-timing-slvt eco-port-budgets eco-test-map-check
 
-# CI runs those that it runs on the top of record.
-ECO_CI_CHECKS := eco-check-floorplan eco-xcheck eco-scan-check eco-test-map-check eco-bist-fault eco-bist-fault-gates
+# CI runs those that it runs on the top of record, the floorplan check's
+# bad cases on the final layout, and the equivalence of the ECO's final
+# netlist with the patched RTL.
+ECO_CI_CHECKS := eco-equiv eco-check-floorplan eco-check-floorplan-cases eco-xcheck eco-scan-check eco-test-map-check \
+  eco-bist-fault eco-bist-fault-gates
 
-.PHONY: eco-checks eco-ci-checks $(ECO_OWN_CHECKS) eco-test-map
+.PHONY: eco-checks eco-ci-checks eco-equiv $(ECO_OWN_CHECKS) eco-test-map
 
 # Every check runs, also after one fails.
 define run_checks
@@ -83,6 +85,9 @@ eco-check-floorplan-cases: eco-levels
 	  test "$$(grep -c '^FAIL' $$result)" -eq 1 || { echo "eco-check-floorplan-cases: FAIL, $$case failed other rules too"; exit 1; }; \
 	done
 	@echo "eco-check-floorplan-cases: PASS, the check failed on each bad chain list of the final layout, and only on its chains"
+
+eco-equiv: eco-src $(ECO_NETLIST)
+	EQUIV_RTL=$(ECO_SRC)/rtl EQUIV_SYNTH=$(ECO_DIR)/synth tools/equiv.sh oau $(ECO_LAYOUT)/6_final.v $(ECO_CHECKS)/equiv
 
 eco-xcheck: eco-src
 	XCHECK_BENCH=$(ECO_SRC)/tests/xcheck/oau_xcheck_tb.sv tools/xcheck.sh $(ECO_SRC)/rtl $(ECO_CHECKS)/xcheck
