@@ -94,37 +94,75 @@ done
 background "ECO 1 layout" make -j1 eco-stage
 collect
 
+# OWN CHECKS, EACH ALSO SEEN TO FAIL ON ITS BAD INPUT
+# They only read the layouts, so they run one after another beside the
+# layout checks below, and each is printed and counted as a step of its
+# own once those end.
+own_checks=(
+  "check-floorplan:floorplan check"
+  "xcheck:four-state reset check"
+  "scan-check:scan shift through every chain"
+  "test-map-check:test map matches the routed netlists"
+  "bist-fault:BIST against faulty macros"
+  "bist-fault-gates:BIST against faulty macros on the final netlists"
+  "check-floorplan-cases:floorplan check fails on its bad cases"
+  "xcheck-fault:reset check fails on its fault"
+  "scan-fault:scan check fails on a cut chain"
+  "bist-fault-cases:BIST run fails on its bad inputs"
+  "equiv-fault:equivalence check fails on a swapped gate"
+  "timing-cases:timing checks fail on their bad cases"
+  "port-budgets-cases:port budget check fails on its bad cases"
+  "test-map-cases:test map check fails on its bad cases"
+  "handoff-cases:hand-off check and keep-out cut fail on their bad cases"
+)
+
+run_own_checks() {
+  local entry target start
+  for entry in "${own_checks[@]}"; do
+    target=${entry%%:*}
+    start=$SECONDS
+    make -j1 "$target" > "build/ci/logs/own_$target.log" 2>&1
+    echo "$? $((SECONDS - start))" > "build/ci/logs/own_$target.status"
+  done
+}
+
+report_own_checks() {
+  local entry target name status seconds
+  for entry in "${own_checks[@]}"; do
+    target=${entry%%:*}
+    name=${entry#*:}
+    echo "=== $name"
+    cat "build/ci/logs/own_$target.log" 2>/dev/null
+    read -r status seconds < "build/ci/logs/own_$target.status" 2>/dev/null || status=missing
+    if [ "$status" = 0 ]; then
+      passed=$((passed + 1))
+      echo "--- $name: pass ($seconds s)"
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+      echo "--- $name: FAIL"
+    fi
+  done
+}
+
 # ROUTED LEVELS
 # Placement, macros, supplies, routing, slack and electrical rules on the
 # final layout of every level and of the ECO's top. Misses stand in
-# signoff/pending. The ECO's own checks only read its layout and run beside
-# them.
+# signoff/pending. The own checks of every level run beside them.
+rm -f build/ci/logs/own_*
+run_own_checks &
+own_pid=$!
 for level in $levels oau_eco; do
   background "signoff layout $level" \
     signoff run "signoff/$level.toml" --only placement,macros,grid,routing,slack,electrical -j "$threads" \
     --out "build/ci/layout/$level"
 done
-background "ECO 1 own checks" make -j1 eco-ci-checks
+# The ECO's sources and synthesis are taken as made above: the bad cases
+# of record write files under tests/ again, which the sources' key reads.
+background "ECO 1 own checks" make -j1 -o build/oau_eco/src/applied -o build/oau_eco/synth/oau.v eco-ci-checks
 collect
-
-# FLOORPLAN AND SCAN RULES
-step "floorplan check" make -j1 check-floorplan
-
-# OWN CHECKS, EACH ALSO SEEN TO FAIL ON ITS BAD INPUT
-step "four-state reset check" make -j1 xcheck
-step "scan shift through every chain" make -j1 scan-check
-step "test map matches the routed netlists" make -j1 test-map-check
-step "BIST against faulty macros" make -j1 bist-fault
-step "BIST against faulty macros on the final netlists" make -j1 bist-fault-gates
-step "floorplan check fails on its bad cases" make -j1 check-floorplan-cases
-step "reset check fails on its fault" make -j1 xcheck-fault
-step "scan check fails on a cut chain" make -j1 scan-fault
-step "BIST run fails on its bad inputs" make -j1 bist-fault-cases
-step "equivalence check fails on a swapped gate" make -j1 equiv-fault
-step "timing checks fail on their bad cases" make -j1 timing-cases
-step "port budget check fails on its bad cases" make -j1 port-budgets-cases
-step "test map check fails on its bad cases" make -j1 test-map-cases
-step "hand-off check and keep-out cut fail on their bad cases" make -j1 handoff-cases
+wait "$own_pid"
+report_own_checks
 
 echo
 for name in "${failures[@]}"; do
