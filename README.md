@@ -48,7 +48,7 @@ The ordered append unit (OAU) lets a GPU wave reserve space in an append buffer 
 - CI time: CI passes 29 of 29 steps from a fresh clone of commit aeed96c in 32 minutes (ci-time-4, `runs/ci_time.rst`), against an aim of about 30 and 110 minutes on `v1.0`. The intake's layout checks (12.5 minutes) and the flow beside the top's mutants (11.4 minutes) now set it.
 - The top's flow times the shader inputs against the mean clock of the top's own registers, and flat timing against that of every register of both levels; the two stood 15.9 ps apart on se-2's top (`runs/scan_enable_tree.rst`). Flat timing passes on the top of record, but the gap is not closed in the constraints.
 - The register file has a typical Liberty view only, so every figure that rests on it (macro paths, the partitions' views, power and drop) is an estimate.
-- ECO 1 (release 1.1, the register `L2W_STALL_COUNT`) is not laid out yet. Its sign-off configuration (`signoff/oau_eco.toml`) and our own checks on its top (`eco/checks.mk`) are in place, but `make signoff` and CI fail at the ECO's layout stage until `ECO_LAYOUT_TARGET` names it, and its `[frozen]` exceptions and goals are first estimates from synthesis.
+- ECO 1 (release 1.1, the register `L2W_STALL_COUNT`) is not signed off. Its sign-off configuration (`signoff/oau_eco.toml`) and our own checks on its top (`eco/checks.mk`) are in place. `make signoff` and CI stop at the ECO's layout stage until `ECO_LAYOUT_TARGET` names it, and the bench's registers test fails on the patched RTL until the testbench's patch is in `eco/`. The ECO makes scan chain 3 return the complement of the data shifted in (Test map).
 
 ## Layout of the repository
 
