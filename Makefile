@@ -51,7 +51,8 @@ ci:
 # and the hand-off views, the sign-off command on each level in turn (the
 # partitions first, as both tops read their runs, and the ECO's top last),
 # then the project's own checks, those of the ECO's top last. Every step
-# runs, also after one fails, and the run fails if any did.
+# from the ECO's layout on runs, also after one fails, and the run fails if
+# any did.
 SIGNOFF_LEVELS := oau_slice oau_intake oau oau_eco
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, --release judges the release bars.
 SIGNOFF_FLAGS ?=
@@ -61,9 +62,9 @@ OWN_CHECKS = check-floorplan xcheck scan-check bist-fault bist-fault-gates timin
 signoff:
 	$(MAKE) synth
 	$(MAKE) layout
-	$(MAKE) eco-stage
-	$(MAKE) handoff
 	@status=0; \
+	$(MAKE) eco-stage || { echo "ECO 1 layout stage failed"; status=1; }; \
+	$(MAKE) handoff || { echo "hand-off failed"; status=1; }; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level $(SIGNOFF_FLAGS) || status=1; \
 	done; \
