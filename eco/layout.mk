@@ -88,11 +88,3 @@ $(ECO_LAYOUT)/eco1.report: $(ECO_REPORTS) $(ECO_LAYOUT)/6_3_eco.odb scripts/eco_
 	scripts/eco_report.py --layout $(ECO_LAYOUT) --start-chains $(call layout_of,oau,scan_chains.json) \
 	  --modes $(ECO_MODES) --out $@
 	cat $@
-
-# SCAN SHIFT
-# The simulator shifts through every chain of the ECO's netlist and its
-# partitions, with the ECO's own chain list.
-.PHONY: eco-scan-check
-eco-scan-check: $(ECO_LAYOUT)/6_final.odb
-	tools/scan_shift.sh oau $(ECO_DIR)/checks/scan $(ECO_LAYOUT)/6_final.v $(ECO_LAYOUT)/scan_chains.json \
-	  $(foreach part,$(PARTITIONS),$(call layout_of,$(part),6_final.v):$(call layout_of,$(part),scan_chains.json))

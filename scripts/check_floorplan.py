@@ -244,7 +244,7 @@ def check_level(level, args, masters, report):
     settings = read_settings(os.path.join(args.flow, f"{level}.cfg.tcl"))
     outline = read_settings(os.path.join(args.flow, "outline.tcl"))
     sections = ("DIEAREA", "COMPONENTS", "PINS", "NETS") + (("BLOCKAGES",) if level in ("oau_slice", "oau") else ())
-    placed = read_def(os.path.join(layout, "4_place.def"), need=sections)
+    placed = read_def(os.path.join(layout, f"{args.stage}.def"), need=sections)
     die = placed["die"]
 
     # UTILIZATION
@@ -365,8 +365,9 @@ def check_level(level, args, masters, report):
 
     # ROUTED SCAN ENABLE TREE
     # The repairs on the routes and the ECO can still add repeaters to it.
-    routed = read_def(os.path.join(layout, "6_final.def"))
-    check_scan_enable(level, routed, report, "routed scan enable tree")
+    if args.stage != "6_final":
+        routed = read_def(os.path.join(layout, "6_final.def"))
+        check_scan_enable(level, routed, report, "routed scan enable tree")
 
 
 def blocked(design, box, report, level, what):
@@ -470,14 +471,15 @@ def check_channels(level, placed, masters, report):
 
 
 def source_net(net, placed, components, net_of):
-    """The net behind the buffers and inverter pairs that repair puts into a chain link, and its inversions."""
+    """The net behind the buffers, hold buffers and inverter pairs that repair puts into a chain link or that
+    the clock tree puts before a flop, and its inversions."""
     inversions = 0
     for _ in range(64):
         if net is None:
             return None, inversions
         drivers = [(unescape(c), components.get(unescape(c), {}).get("master", ""))
                    for c, pin in placed["nets"].get(net, []) if pin == "Y" and c != "PIN"]
-        if not drivers or not drivers[0][1].startswith(("BUF", "INV")):
+        if not drivers or not drivers[0][1].startswith(("BUF", "HB", "INV")):
             return net, inversions
         inversions += drivers[0][1].startswith("INV")
         net = net_of.get((drivers[0][0], "A"))
@@ -523,7 +525,7 @@ def check_chains(level, placed, masters, path, report):
         source, inversions = source_net(net_of.get(("PIN", chain["scan_out"])), placed, components, net_of)
         if previous is not None and (source != previous or inversions % 2):
             problems.append(f"{label}: {chain['scan_out']} is not driven by the chain's last flop")
-        clock_nets = {net_of.get((flop, "CLK")) for flop in flops}
+        clock_nets = {source_net(net_of.get((flop, "CLK")), placed, components, net_of)[0] for flop in flops}
         if chain["clock"] == "ring_clk" and any(net and not net.startswith("ring_clk") for net in clock_nets):
             problems.append(f"{label}: ring chain holds flops on {sorted(n for n in clock_nets if n)}")
     missing = scan_flops - seen
@@ -595,6 +597,8 @@ def main():
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--stage", default="4_place", help="the layout held to the targets; a level made by an ECO "
+                        "on its routed database has only 6_final")
     parser.add_argument("levels", nargs="+", choices=sorted(MAX_LAYER))
     args = parser.parse_args()
 
