@@ -88,3 +88,19 @@ $(ECO_LAYOUT)/eco1.report: $(ECO_REPORTS) $(ECO_LAYOUT)/6_3_eco.odb scripts/eco_
 	scripts/eco_report.py --layout $(ECO_LAYOUT) --start-chains $(call layout_of,oau,scan_chains.json) \
 	  --modes $(ECO_MODES) --out $@
 	cat $@
+
+# PICTURES
+# The ECO's routed top, and its new cells alone on the top's floorplan.
+ECO_IMAGE_LEFS := $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/views/$(part).lef)
+.PHONY: eco-images
+eco-images: $(ECO_LAYOUT)/6_final.png $(ECO_LAYOUT)/6_final_marked.png
+
+$(ECO_LAYOUT)/6_final.png: $(ECO_LAYOUT)/6_final.odb
+	IMAGE_DEF=$(ECO_LAYOUT)/6_final.def IMAGE_PNG=$@ IMAGE_WIDTH=1600 IMAGE_LEFS="$(ECO_IMAGE_LEFS)" \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(ECO_LAYOUT)/6_final.image.log 2>&1
+
+$(ECO_LAYOUT)/6_final_marked.png: $(ECO_LAYOUT)/6_final.odb scripts/eco_marked_def.py
+	scripts/eco_marked_def.py --start $(call layout_of,oau,6_final.def) --eco $(ECO_LAYOUT)/6_final.def \
+	  --out $(ECO_LAYOUT)/6_final_marked.def
+	IMAGE_DEF=$(ECO_LAYOUT)/6_final_marked.def IMAGE_PNG=$@ IMAGE_WIDTH=1600 IMAGE_LEFS="$(ECO_IMAGE_LEFS)" \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(ECO_LAYOUT)/6_final_marked.image.log 2>&1
