@@ -18,6 +18,25 @@ oau,setup_slack_ns,0.007533
 oau,synth_cells,22385
 oau,timed_endpoints,45903
 oau,wire_length_um,283978
+oau_eco,bench_bist_cycles,3589
+oau_eco,bench_interleaved_lines_per_kcycle,1000
+oau_eco,bench_l2_lines_per_kcycle,1000
+oau_eco,bench_line_release_cycles,9
+oau_eco,bench_record_beats_per_kcycle,1000
+oau_eco,bench_rsv_hit_cycles,4
+oau_eco,cell_area_um2,4618.46
+oau_eco,core_area_um2,88380.2
+oau_eco,die_area_um2,89079.9
+oau_eco,excepted_endpoints,606
+oau_eco,exceptions,14
+oau_eco,hold_slack_ns,0.006856
+oau_eco,max_delays_ns,0.74
+oau_eco,period_ns,0.7407
+oau_eco,power_mw,708.195
+oau_eco,setup_slack_ns,0.00709
+oau_eco,synth_cells,22663
+oau_eco,timed_endpoints,46101
+oau_eco,wire_length_um,288047
 oau_intake,bench_bist_cycles,3589
 oau_intake,bench_interleaved_lines_per_kcycle,1000
 oau_intake,bench_l2_lines_per_kcycle,1000
