@@ -107,4 +107,5 @@ ci-time-4,all,ci,aeed96c,,,,,,,,ci_time.rst
 release-2,oau_slice,sign-off release,e1d6eaf,,2936.5,15.3,0,5.5,,0,signoff_11.rst
 release-2,oau_intake,sign-off release,e1d6eaf,,13142.0,5.9,0,6.4,,0,signoff_11.rst
 release-2,oau,sign-off release,e1d6eaf,,4579.9,7.5,0,6.9,,0,signoff_11.rst
-eco1-layout,oau,ECO 1 route and sign-off slack,7fc5b12,40230,4805.5,7.1,0,6.9,,0,eco1_layout.rst
+eco1-layout,oau,ECO 1 route and sign-off slack,7fc5b12,40230,4805.5,7.1,0,6.9,,0,eco_1.rst
+eco1-signoff,oau_eco,sign-off (--record),473ca5e,40230,4618.5,7.1,0,6.9,,0,eco_1.rst
