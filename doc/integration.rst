@@ -230,6 +230,8 @@ Register ring
 
 The ring is a daisy chain on ``ring_clk`` through six stops, entered at ``ring_in_valid`` and ``ring_in_data[15:0]`` and left at ``ring_out_valid`` and ``ring_out_data[15:0]``. A frame is three flits (a header and two data flits), and software keeps one frame in the ring at a time. The frame format is specified in the interface specification, section Register ring, and the register map of every stop in its section Registers.
 
+Release 1.1 adds ``L2W_STALL_COUNT`` at stop 0, address 0x06, read and cleared like ``LINE_COUNT``. It counts the core cycles in which the oldest unreleased ticket is complete but no ``l2w`` credit is free, which shows how long released lines wait on L2 for credits. The exact rule is given in the interface specification, section L2 write stall count. A core reset clears it and a ring reset alone does not. No port changes. Software written for release 1.0 that reads address 0x06 of stop 0 as unmapped (answered with ``error``) now gets the count.
+
 BIST
 ----
 
@@ -250,6 +252,7 @@ The block has full scan with 62 chains. ``scan_in[61:0]``, ``scan_out[61:0]``, `
 - ``scan_en`` is high during shift and low for capture. Both are low in functional use.
 - Chains 0 to 7 are the top's own, 8 to 29 the intake's and 30 to 61 the slices' (eight a slice, in slice order). The ``ring_clk`` chains are 0, 28, 37, 45, 53 and 61.
 - The longest chain holds 943 flops, so a full load takes 943 shift cycles, 9.43 us at 10 ns. The test map gives each chain's clock, length and whether ``scan_out`` returns the data shifted in or its complement.
+- Release 1.1 puts the 33 flops of ECO 1 on two of the top's chains. Chain 1 grows from 237 to 269 flops and keeps its polarity. Chain 3 grows from 942 to 943 flops and now returns the complement of the data shifted in, where release 1.0 returned the data itself, so patterns for chain 3 must be regenerated. The map of release 1.0 is kept as Test map of release 1.0.
 - The 8 flops of the top's reset synchronizers are not scan flops. Every other register of every level is on a chain (test map, section Registers without scan).
 - ``scan_en`` reaches the flops of each level through a buffer tree of its own. The partitions' trees are kept from the router's repairs, and the top's upper levels are built again after them, so every scan enable flop of the top stands 9 buffers from the port once routed. The floorplan and scan check holds the placed and the routed tree of every level, and passes on all of them in signoff-11.
 
