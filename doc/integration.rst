@@ -230,7 +230,7 @@ Register ring
 
 The ring is a daisy chain on ``ring_clk`` through six stops, entered at ``ring_in_valid`` and ``ring_in_data[15:0]`` and left at ``ring_out_valid`` and ``ring_out_data[15:0]``. A frame is three flits (a header and two data flits), and software keeps one frame in the ring at a time. The frame format is specified in the interface specification, section Register ring, and the register map of every stop in its section Registers.
 
-Release 1.1 adds ``L2W_STALL_COUNT`` at stop 0, address 0x06, read and cleared like ``LINE_COUNT``. It counts the core cycles in which the oldest unreleased ticket is complete but no ``l2w`` credit is free, which shows how long released lines wait on L2 for credits. The exact rule is given in the interface specification, section L2 write stall count. A core reset clears it and a ring reset alone does not. No port changes. Software written for release 1.0 that reads address 0x06 of stop 0 as unmapped (answered with ``error``) now gets the count.
+Release 1.1 adds ``L2W_STALL_COUNT`` at stop 0, address 0x06, read and cleared like ``LINE_COUNT``. It counts the core cycles in which the oldest unreleased ticket is complete but no ``l2w`` credit is free, so it shows how long release waits on L2 for credits. A cycle counts even where that ticket needs no credit yet, such as a ticket of size zero or one that opens a line. The exact rule is given in the interface specification, section L2 write stall count. A core reset clears it and a ring reset alone does not. No port changes. Software written for release 1.0 that reads address 0x06 of stop 0 as unmapped (answered with ``error``) now gets the count.
 
 BIST
 ----

@@ -69,6 +69,11 @@ Each run is selected by ``+test=NAME``. ``ring_clk`` runs at 4.0 ns with a phase
    * - ``registers``
      - Power-on values and IDs of all six stops, writes to read-only registers and accesses to unmapped addresses (error, no effect), frames to stops 6 and 7, two frames in the ring at once, a frame to each stop right behind one that passes it, counters clearing on a write, ``CONTROL.reset_hold`` after a core reset alone (a write with bit 1 clear leaves it, one with bit 1 set clears it, and a reservation waits until then), and a power-on in mid-traffic, just after a core reset alone, that clears the credit count, the fill tag and the hold.
      - Register ring, power-on
+   * - ``l2w_stall``
+     - Release 1.1 only (the ECO's patched testbench). About 5,000 cycles with L2 withholding credits at random and records out of order, size-zero tickets at the head behind lines of 4 and of 3 tickets, two complete tickets in a line left open for a third whose record is held, a clearing write during a stall, a core reset alone and a ring reset alone in mid-traffic (the second during a stall), and a read in the first access after each reset. ``L2W_STALL_COUNT`` is compared with the scoreboard's count from the port traffic, exactly where the count stands still over the read's frame and otherwise within the counts at the frame's send and answer. Every other run also checks the count after each drain.
+     - ``L2W_STALL_COUNT``
+
+The exact cycle of a clearing write against a counted cycle, and the count's saturation (by forcing the count register), are checked by the unit test of the top registers, which drives the stall flag and the register port cycle by cycle.
 
 The checks of the reservation hold and of the merge limit were seen to fail on the RTL before those fixes, in a copy of the tree at commit da9dbd6 with the older intake or sequencer. Without the hold 5 of the 9 runs fail (``core_reset``, ``ring_reset``, ``bist``, ``directed``, ``registers``), each on ``rsv_req_ready`` high in the first cycle out of a core reset alone. Without the merge limit 5 runs fail on a line carrying more than 4 tickets, and with that check relaxed the ``records`` run fails on the chain of 32 small tickets, whose first line left 40 cycles after ticket 0's window write.
 
