@@ -75,6 +75,8 @@ Each run is selected by ``+test=NAME``. ``ring_clk`` runs at 4.0 ns with a phase
 
 The exact cycle of a clearing write against a counted cycle, and the count's saturation (by forcing the count register), are checked by the unit test of the top registers, which drives the stall flag and the register port cycle by cycle.
 
+The other half of the count's latency is checked by the unit test of the release path (``stall`` scenario, and every other scenario as well). It judges the release block's stall flag in every cycle against the stall rule taken at the block's ports. The flag in cycle t+1 must be high exactly when cycle t stalls. Credits are counted from ``l2w_credit`` and ``l2w_sent`` since power-on, through a core reset alone. A ticket is complete 3 cycles after its completion on ``cmp_valid``, because the top brings a record's completion to the release block 8 cycles after its acceptance and the rule completes it at 11. A cycle in a core reset must have a low flag. The last five cycles before a core reset are not judged, because a line that the reset cuts off takes no credit at the pin and the count loses those cycles anyway. The scenario withholds credits and pauses completions at random, and has size-zero tickets, spanning tickets, lines of 4 tickets and a core reset in mid-traffic. It fails unless it reaches each of these cases and stalls that begin as the head becomes complete. A flag delayed by one more register in the sequencer fails this check, and so does the bench with the completion delay taken as 2 or 4.
+
 The checks of the reservation hold and of the merge limit were seen to fail on the RTL before those fixes, in a copy of the tree at commit da9dbd6 with the older intake or sequencer. Without the hold 5 of the 9 runs fail (``core_reset``, ``ring_reset``, ``bist``, ``directed``, ``registers``), each on ``rsv_req_ready`` high in the first cycle out of a core reset alone. Without the merge limit 5 runs fail on a line carrying more than 4 tickets, and with that check relaxed the ``records`` run fails on the chain of 32 small tickets, whose first line left 40 cycles after ticket 0's window write.
 
 Sign-off builds the testbench in Verilator without ``--assert``, so the RTL's own assertions (among them the release bound in the sequencer) are not checked there, and the repository has no make target for the testbench with them. We built the same RTL and testbench with ``--assert`` by hand at commit da9dbd6 and ran all nine runs with seed 1. Every run ends on ``BENCH PASS`` with no assertion failure.
