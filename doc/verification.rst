@@ -167,6 +167,18 @@ Reference model and directed cases
 
 ``model/oau_model.py`` models the function as seen at the ports: the counter cache over L2 counter words, tickets, records with compaction, exact bytes, rotation and parity poison, drops, release with merging, and the registers. ``tests/cases/gen_cases.py`` builds the directed cases with it and writes their stimulus and expected results to ``tests/cases/directed_ops.hex`` and ``tests/cases/directed_expect.hex``. It must be run again after a change to either. Timing is not modelled, so the testbench compares the byte image and not the line sequence, which merging may change.
 
+Unit tests
+----------
+
+Each level's blocks have unit tests under ``tests/unit``, built with the RTL's own assertions on, each run by a script that exits nonzero on any miss. ``make unit-tests`` runs them all and ``make eco-unit-top`` runs the top's on ECO 1's patched copy, and both are among the own checks of ``make signoff`` and the steps of CI:
+
+- ``common``: the ring stop and BIST on a good register file model and on faulty ones. Each fault is found in its macro, and the same faulty model without an expected failure must fail the test.
+- ``intake``: the intake partition at its ports, and the event counter. The script has no fault case of its own.
+- ``slice``: the slice's own testbench (also its sign-off bench) on the good model and with a stuck bit, and the slice's reset.
+- ``top``: the release path in every scenario (the ``stall`` scenario on the patched copy), the skid buffer, the BIST sequencer, the reset tree, the top registers (on the patched copy) and a smoke run of the top. Fault cases on the driver side and mutants of the RTL must each be reported, among them on the patched copy the stall flag one register late and four mutants of the stall flag that the top-level testbench catches.
+
+The top's script took 241 s and the whole of ``make unit-tests`` 369 s on this machine, and ``make eco-unit-top`` 530 s with the patched copy made first. Every script runs seed 1 unless given another.
+
 Mutants
 -------
 

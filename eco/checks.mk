@@ -30,7 +30,7 @@ eco-levels:
 # them rebuilds a layout, and each fails where a file of the ECO is missing.
 ECO_CHECKS := $(ECO_DIR)/checks
 ECO_OWN_CHECKS := eco-check-floorplan eco-xcheck eco-scan-check eco-bist-fault eco-bist-fault-gates \
-  eco-timing-flat eco-timing-skew eco-timing-slvt eco-port-budgets eco-test-map-check
+  eco-timing-flat eco-timing-skew eco-timing-slvt eco-port-budgets eco-test-map-check eco-unit-top
 
 # CI runs those that it runs on the top of record, the floorplan check's
 # bad cases on the final layout, and the equivalence of the ECO's final
@@ -38,7 +38,7 @@ ECO_OWN_CHECKS := eco-check-floorplan eco-xcheck eco-scan-check eco-bist-fault e
 ECO_CI_CHECKS := eco-equiv eco-check-floorplan eco-check-floorplan-cases eco-xcheck eco-scan-check eco-test-map-check \
   eco-bist-fault eco-bist-fault-gates
 
-.PHONY: eco-checks eco-ci-checks eco-equiv $(ECO_OWN_CHECKS) eco-test-map
+.PHONY: eco-checks eco-ci-checks eco-equiv $(ECO_OWN_CHECKS) eco-test-map eco-unit-top
 
 # Every check runs, also after one fails.
 define run_checks
@@ -86,6 +86,13 @@ eco-check-floorplan-cases: eco-levels
 
 eco-equiv: eco-src $(ECO_NETLIST)
 	EQUIV_RTL=$(ECO_SRC)/rtl EQUIV_SYNTH=$(ECO_DIR)/synth tools/equiv.sh oau $(ECO_LAYOUT)/6_final.v $(ECO_CHECKS)/equiv
+
+# The unit tests of the top's blocks on the patched copy: the release path
+# with its stall scenario and the flag's latency judged in every cycle, the
+# top registers with the new counter, and their fault and mutant cases,
+# among them the stall flag one register late. They build under the copy.
+eco-unit-top: eco-src
+	sh $(ECO_SRC)/tests/unit/top/run.sh
 
 eco-xcheck: eco-src
 	XCHECK_BENCH=$(ECO_SRC)/tests/xcheck/oau_xcheck_tb.sv tools/xcheck.sh $(ECO_SRC)/rtl $(ECO_CHECKS)/xcheck

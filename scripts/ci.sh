@@ -160,6 +160,10 @@ done
 # The ECO's sources and synthesis are taken as made above: the bad cases
 # of record write files under tests/ again, which the sources' key reads.
 background "ECO 1 own checks" make -j1 -o build/oau_eco/src/applied -o build/oau_eco/synth/oau.v eco-ci-checks
+# The unit tests of every level's blocks, and those of the top's blocks on
+# the ECO's patched copy, each with its fault and mutant cases.
+background "unit tests" make -j1 unit-tests
+background "ECO 1 unit tests" make -j1 -o build/oau_eco/src/applied eco-unit-top
 collect
 wait "$own_pid"
 report_own_checks
