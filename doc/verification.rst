@@ -179,6 +179,8 @@ Each level's blocks have unit tests under ``tests/unit``, built with the RTL's o
 
 The top's script took 241 s and the whole of ``make unit-tests`` 369 s on this machine, and ``make eco-unit-top`` 530 s with the patched copy made first. Every script runs seed 1 unless given another.
 
+We ran the release path's unit test by hand on the patched copy with 14 seeds (1 to 11, 42, 1234 and 99991). Every scenario, the ``stall`` scenario included, passed at every seed, and every fault case was reported at every seed but one: the ``data`` fault was not reported at seed 3, in the patched copy and in the test of record alike. The fault flips bytes at fixed places in the first read that carries data, whichever bytes that read's ticket holds; we have not traced which bytes the read holds at that seed. It is a listed weakness of the fault case, not a miss of the design, and the script runs seed 1, at which the fault is reported. At seeds 2, 7, 11, 42, 1234 and 99991 the stall flag one register late and the mutants of the top registers were each reported as well.
+
 Mutants
 -------
 

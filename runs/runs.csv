@@ -109,3 +109,7 @@ release-2,oau_intake,sign-off release,e1d6eaf,,13142.0,5.9,0,6.4,,0,signoff_11.r
 release-2,oau,sign-off release,e1d6eaf,,4579.9,7.5,0,6.9,,0,signoff_11.rst
 eco1-layout,oau,ECO 1 route and sign-off slack,7fc5b12,40230,4805.5,7.1,0,6.9,,0,eco_1.rst
 eco1-signoff,oau_eco,sign-off (--record),473ca5e,40230,4618.5,7.1,0,6.9,,0,eco_1.rst
+signoff-14,oau_slice,sign-off release,5a7f8f9,,2936.5,15.3,0,5.5,,0,release_1_1.rst
+signoff-14,oau_intake,sign-off release,5a7f8f9,,13142.0,5.9,0,6.4,,0,release_1_1.rst
+signoff-14,oau,sign-off release,5a7f8f9,,4579.9,7.5,0,6.9,,0,release_1_1.rst
+signoff-14,oau_eco,sign-off release,5a7f8f9,,4618.5,7.1,0,6.9,,0,release_1_1.rst
