@@ -6,7 +6,10 @@ ECO_DIR := $(BUILD)/oau_eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := rtl tb tests model design.json
-ECO_INPUTS := $(ECO_PATCHES) eco/source.mk $(shell find $(ECO_COPIED) -type f | sort)
+# Python's byte-code caches, which the checks' bad cases leave under tests/,
+# are not sources: read into the key, they made the copy again in the
+# middle of a CI run, under a unit test that was running in it.
+ECO_INPUTS := $(ECO_PATCHES) eco/source.mk $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | sort)
 
 .PHONY: eco-src
 eco-src: $(ECO_SRC)/applied $(ECO_DIR)/design.json
