@@ -182,3 +182,64 @@ flow and the top's mutants now share the first 11 minutes, and the intake's
 layout checks set the third group. The own checks, which only read the
 layouts, still run one after another behind the layout checks; run beside
 them they would save up to about five minutes, which we have not tried.
+
+Ci-time-5: CI on release 1.1
+----------------------------
+
+A fresh clone of the tag ``v1.1`` (commit 6a39c1c), ``.ci/run`` with an
+empty home folder and only ``PATH`` and the kit's variables set, on a
+machine that ran nothing else. CI now also runs the ECO's layout stage, its
+sources and bench, its layout checks and own checks, and the unit tests of
+every level and of the ECO's top::
+
+    failed: ECO 1 unit tests
+    ci: 35 passed, 1 failed
+
+    real    31m48.412s
+    user    264m43.248s
+
+The one failure was CI's own: the ECO's unit tests reported ``MISS mutant
+late_close does not build``, because the mutant's build folder was deleted
+under it. The ECO's own checks, running beside it, made the patched copy of
+the sources again in the middle of the run, since the copy's key read every
+file under ``tests/``, and the bad cases of the checks before them had left
+Python byte-code caches there. Every other step passed, the ECO's unit
+tests' other cases among them. Commit d8cb0eb leaves the caches out of the
+key; a cache file written by hand then left the key as it was, and a
+changed test file still changed it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Steps
+     - Wall time
+   * - Synthesis and the ECO's sources and synthesis
+     - 17 s
+   * - The flow at full size, beside the sign-off of sources, bench, mutants and coverage (slice 98 s, intake 412 s, top 717 s, the ECO's top without mutants and coverage 77 s)
+     - 760 s
+   * - Equivalence and early sign-off, three levels side by side, beside the ECO's layout stage (122 s)
+     - 178 s
+   * - Sign-off's layout checks on the slice, the intake, the top and the ECO's top side by side (slice 250 s, intake 954 s, top 471 s, the ECO's top 525 s), beside the ECO's own checks (83 s), the unit tests (507 s), the ECO's unit tests (657 s) and our own checks one after another
+     - about 960 s
+
+Ci-time-6: CI after the key fix
+-------------------------------
+
+A fresh clone of commit d8cb0eb, run as ci-time-5 on an otherwise idle
+machine::
+
+    ci: 36 passed, 0 failed
+
+    real    30m30.223s
+    user    255m17.979s
+
+The patched copy of the sources was made once, at the start, and both unit
+test steps ended on ``all top unit checks passed``. The steps took 17 s
+(synthesis), 772 s (the flow, beside the sign-off of sources and bench:
+slice 93 s, intake 428 s, top 715 s, the ECO's top 67 s), 197 s
+(equivalence and early sign-off, beside the ECO's layout stage, 129 s) and
+844 s (sign-off's layout checks: slice 216 s, intake 844 s, top 436 s, the
+ECO's top 462 s, beside the ECO's own checks, 81 s, the unit tests, 442 s,
+the ECO's unit tests, 610 s, and our own checks). CI takes 30.5 minutes
+with every check of ci-time-4 and the ECO's and unit tests' steps added,
+against an aim of about 30.

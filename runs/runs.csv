@@ -113,3 +113,5 @@ signoff-14,oau_slice,sign-off release,5a7f8f9,,2936.5,15.3,0,5.5,,0,release_1_1.
 signoff-14,oau_intake,sign-off release,5a7f8f9,,13142.0,5.9,0,6.4,,0,release_1_1.rst
 signoff-14,oau,sign-off release,5a7f8f9,,4579.9,7.5,0,6.9,,0,release_1_1.rst
 signoff-14,oau_eco,sign-off release,5a7f8f9,,4618.5,7.1,0,6.9,,0,release_1_1.rst
+ci-time-5,all,ci,6a39c1c,,,,,,,,ci_time.rst
+ci-time-6,all,ci,d8cb0eb,,,,,,,,ci_time.rst

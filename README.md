@@ -47,7 +47,7 @@ The ordered append unit (OAU) lets a GPU wave reserve space in an append buffer 
 ## Open
 
 - Port budgets: the top takes more than the written budget in 17 groups, although every pin keeps slack at the top and every partition keeps its own slack. The top times each partition through the view of its own layout, not through its budget. Holding the top's side in its flow (budgets-4) and a hold budget with a new ring split (budgets-5) closed up to eight groups each but cost the top 9 ps of setup, and were taken back (`doc/budgets.rst`). The groups are listed. ECO 1 moves no partition and leaves the same 17 groups listed.
-- CI time: CI with ECO 1's steps passed in 1,937 s (32 minutes) when commit feceb85 landed, against an aim of about 30 minutes (ci-time-4, 32 minutes without the ECO, `runs/ci_time.rst`). The unit tests added since run beside the layout checks; CI on the release is recorded as ci-time-5.
+- CI time: CI passes 36 of 36 steps from a fresh clone of commit d8cb0eb in 30.5 minutes, against an aim of about 30, with the ECO's steps and the unit tests (ci-time-6, `runs/ci_time.rst`). On the tag `v1.1` it failed one step, the ECO's unit tests, because the ECO's own checks made the patched copy of the sources again under it (ci-time-5); d8cb0eb, after the tag, fixes the copy's key and changes nothing else.
 - The top's flow times the shader inputs against the mean clock of the top's own registers, and flat timing against that of every register of both levels; the two stood 15.9 ps apart on se-2's top (`runs/scan_enable_tree.rst`). Flat timing passes on the top of record and after ECO 1, but the gap is not closed in the constraints.
 - The register file has a typical Liberty view only, so every figure that rests on it (macro paths, the partitions' views, power and drop) is an estimate.
 
