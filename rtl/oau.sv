@@ -489,6 +489,7 @@ module oau
   logic                 l2w_poison;
   logic                 line_sent;
   logic [3:0]           credits;
+  logic                 credit_stall;
 
   oau_release u_release (
     .clk(clk),
@@ -516,7 +517,8 @@ module oau
     .l2w_credit(l2w_credit),
     .l2w_sent(l2w_valid),
     .line_sent(line_sent),
-    .credits(credits)
+    .credits(credits),
+    .credit_stall(credit_stall)
   );
 
   // L2 LINE WRITE PORT
@@ -695,7 +697,8 @@ module oau
     .head(rel_head),
     .tail(alloc_tail),
     .credits(credits),
-    .line_sent(line_sent)
+    .line_sent(line_sent),
+    .credit_stall(credit_stall)
   );
 
 endmodule

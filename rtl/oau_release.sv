@@ -31,7 +31,8 @@ module oau_release
   input  logic                   l2w_credit,
   input  logic                   l2w_sent,
   output logic                   line_sent,
-  output logic [3:0]             credits
+  output logic [3:0]             credits,
+  output logic                   credit_stall
 );
 
   logic [TICKETS-1:0]     complete;
@@ -125,6 +126,7 @@ module oau_release
     .line_address(line_address),
     .line_poison(line_poison),
     .head(rel_head),
+    .credit_stall(credit_stall),
     .cmp_valid(cmp_valid),
     .cmp_ticket(cmp_ticket)
   );

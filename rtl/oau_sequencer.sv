@@ -31,6 +31,7 @@ module oau_sequencer
   output logic [LINE_BITS-1:0]   line_address,
   output logic                   line_poison,
   output logic [TICKET_BITS:0]   head,
+  output logic                   credit_stall,  // registered, for the stall counter
   input  logic                   cmp_valid,    // for the latency check only
   input  logic [TICKET_BITS-1:0] cmp_ticket    // for the latency check only
 );
@@ -115,6 +116,17 @@ module oau_sequencer
         2'b01: credits <= credits_minus;
         default: credits <= credits;
       endcase
+    end
+  end
+
+  // CREDIT STALL
+  // An open line or a complete ticket waits at the head and no credit is
+  // free. The flag is registered here, far from the counter that reads it.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      credit_stall <= 1'b0;
+    end else begin
+      credit_stall <= ~has_credit & (open_valid | complete);
     end
   end
 

@@ -8,7 +8,7 @@ module oau_top_regs
   input  logic                 reg_write,
   input  logic [7:0]           reg_addr,
   /* verilator lint_off UNUSEDSIGNAL */
-  // Only BIST_CTRL[0] takes a value. A write of any value clears LINE_COUNT.
+  // Only BIST_CTRL[0] takes a value. A write of any value clears a counter.
   input  logic [31:0]          reg_wdata,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [31:0]          reg_rdata,
@@ -22,7 +22,8 @@ module oau_top_regs
   input  logic [TICKET_BITS:0] head,
   input  logic [TICKET_BITS:0] tail,
   input  logic [3:0]           credits,
-  input  logic                 line_sent
+  input  logic                 line_sent,
+  input  logic                 credit_stall
 );
 
   // ADDRESSES
@@ -32,11 +33,13 @@ module oau_top_regs
   localparam logic [7:0] BIST_CYCLES = 8'h03;
   localparam logic [7:0] RELEASE_STATUS = 8'h04;
   localparam logic [7:0] LINE_COUNT = 8'h05;
+  localparam logic [7:0] L2W_STALL_COUNT = 8'h06;
 
   localparam logic [7:0] STOP = 8'd0;
   localparam logic [7:0] KIND = 8'd1;
 
   logic [31:0] line_count;
+  logic [31:0] stall_count;
   logic [31:0] read_value;
   logic        mapped;
   logic        writable;
@@ -65,6 +68,10 @@ module oau_top_regs
       end
       LINE_COUNT: begin
         read_value = line_count;
+        writable = 1'b1;
+      end
+      L2W_STALL_COUNT: begin
+        read_value = stall_count;
         writable = 1'b1;
       end
       default: begin
@@ -101,6 +108,17 @@ module oau_top_regs
       line_count <= '0;
     end else if (line_sent && line_count != '1) begin
       line_count <= line_count + 1'b1;
+    end
+  end
+
+  // L2 WRITE STALL COUNT
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      stall_count <= '0;
+    end else if (reg_req && reg_write && reg_addr == L2W_STALL_COUNT) begin
+      stall_count <= '0;
+    end else if (credit_stall && stall_count != '1) begin
+      stall_count <= stall_count + 1'b1;
     end
   end
 

@@ -14,6 +14,11 @@ package oau_tb_pkg;
   localparam int REC_LATENCY = 7;                        // acceptance to the slice ports
   localparam int WINDOW_WRITE_DELAY = REC_LATENCY + 2;   // acceptance to the macro write
 
+  // L2 WRITE STALL COUNT
+  localparam int COMPLETE_DELAY = 11;                    // acceptance to a complete ticket at the head
+  localparam int DECISION_DELAY = 6;                     // decision to send a line to its l2w_valid
+  localparam int STALL_VISIBLE = 2;                      // stall cycle to the first read that counts it
+
   // FAILURES
   int unsigned failures;
 
@@ -160,6 +165,10 @@ package oau_tb_pkg;
     longint      write_cycle;
     bit          delivered_any;
     logic [53:0] last_address;
+    longint      complete_cycle;
+    bit          decided;              // the line with its last bytes is decided
+    longint      decision_cycle;
+    int          decision_tickets;     // tickets carried by that line
   } ticket_t;
 
   typedef struct {
@@ -201,6 +210,31 @@ package oau_tb_pkg;
     longint unsigned total_lines;
     longint unsigned total_bytes;
 
+    // l2w_credit and l2w_valid cycles since power-on, and stall cycles since
+    // the first cycle seen, each up to and including the cycle that indexes
+    // it, counted from the cycle before the first. The bench's cycle number
+    // may start anywhere in a run from a random state.
+    longint          origin;
+    bit              started;
+    longint          credit_sum [$];
+    longint          valid_sum [$];
+    longint          stall_sum [$];
+    longint          stall_evaluated;
+    longint unsigned stall_head;
+    bit              stall_bytes_seen;
+    longint          stall_bytes_decision;
+    int              stall_bytes_tickets;
+    bit              stall_zero_seen;
+    longint          stall_zero_pass;
+    longint          stall_base_low;       // the count holds stall cycles after the base
+    longint          stall_base_high;
+
+    function new();
+      credit_sum.push_back(0);
+      valid_sum.push_back(0);
+      stall_sum.push_back(0);
+    endfunction
+
     function void core_reset();
       tickets.delete();
       pending.delete();
@@ -217,6 +251,9 @@ package oau_tb_pkg;
       drop_valid = 0;
       drop_ticket = 0;
       drop_wave = 0;
+      stall_head = 0;
+      stall_bytes_seen = 0;
+      stall_zero_seen = 0;
     endfunction
 
     function automatic longint unsigned saturate(longint unsigned value);
@@ -289,6 +326,7 @@ package oau_tb_pkg;
       entry = tickets[serial];
       entry.recorded = 1;
       entry.write_cycle = cycle + longint'(WINDOW_WRITE_DELAY);
+      entry.complete_cycle = cycle + longint'(COMPLETE_DELAY);
       lanes = $countones(mask);
       if (lanes != (entry.size + 3) / 4)
         mismatch_count = saturate(mismatch_count);
@@ -320,10 +358,11 @@ package oau_tb_pkg;
     endfunction
 
     function line_info_t line(logic [46:0] line_address, logic [127:0] enable, logic [1023:0] data,
-                              logic poison);
+                              logic poison, longint cycle = 0);
       line_info_t info;
       bit expected_poison;
       bit carried [longint unsigned];
+      longint unsigned finished [$];
       info = '{default: 0};
       expected_poison = 0;
       line_count = saturate(line_count);
@@ -350,6 +389,8 @@ package oau_tb_pkg;
         tickets[expected.serial].delivered_any = 1;
         tickets[expected.serial].last_address = address;
         tickets[expected.serial].remaining--;
+        if (tickets[expected.serial].remaining == 0)
+          finished.push_back(expected.serial);
         expected_poison |= tickets[expected.serial].poison;
         if (info.bytes == 0 || expected.serial < info.first_sequence)
           info.first_sequence = expected.serial;
@@ -369,6 +410,11 @@ package oau_tb_pkg;
                        MERGE_LIMIT));
       if (poison !== expected_poison)
         fail($sformatf("line %h poison %b, expected %b", line_address, poison, expected_poison));
+      foreach (finished[i]) begin
+        tickets[finished[i]].decided = 1;
+        tickets[finished[i]].decision_cycle = cycle - longint'(DECISION_DELAY);
+        tickets[finished[i]].decision_tickets = info.tickets;
+      end
       advance();
       if (oldest < info.last_sequence)
         fail($sformatf("line %h carries ticket %0d while ticket %0d is not complete at L2",
@@ -380,6 +426,121 @@ package oau_tb_pkg;
       end
       info.earlier_write_cycle = prefix_write_cycle;
       return info;
+    endfunction
+
+    // L2 WRITE STALL COUNT
+    // Port traffic of each cycle, in every cycle; power-on clears the link's
+    // credit count
+    function void l2w_cycle(longint cycle, bit credit, bit valid, bit power_on);
+      if (!started) begin
+        started = 1;
+        origin = cycle - 1;
+        stall_evaluated = origin;
+        stall_base_low = origin;
+        stall_base_high = origin;
+      end
+      while (credit_sum.size() < cycle - origin) begin
+        credit_sum.push_back(credit_sum[$]);
+        valid_sum.push_back(valid_sum[$]);
+      end
+      credit_sum.push_back(power_on ? 0 : credit_sum[$] + longint'(credit));
+      valid_sum.push_back(power_on ? 0 : valid_sum[$] + longint'(valid));
+    endfunction
+
+    // Moves the head past the tickets released by cycle t. A ticket with bytes
+    // goes in the cycle after the decision on its last line, one of size zero
+    // in the cycle after it passes.
+    function void stall_advance(longint t);
+      while (stall_head < tail && tickets[stall_head].recorded) begin
+        if (tickets[stall_head].size > 0) begin
+          if (!tickets[stall_head].decided || tickets[stall_head].decision_cycle + 1 > t)
+            break;
+          stall_bytes_seen = 1;
+          stall_bytes_decision = tickets[stall_head].decision_cycle;
+          stall_bytes_tickets = tickets[stall_head].decision_tickets;
+        end else begin
+          longint pass;
+          pass = tickets[stall_head].complete_cycle;
+          if (stall_zero_seen && stall_zero_pass + 1 > pass)
+            pass = stall_zero_pass + 1;
+          if (stall_bytes_seen && stall_bytes_decision + longint'(stall_bytes_tickets >= MERGE_LIMIT) > pass)
+            pass = stall_bytes_decision + longint'(stall_bytes_tickets >= MERGE_LIMIT);
+          if (pass + 1 > t)
+            break;
+          stall_zero_seen = 1;
+          stall_zero_pass = pass;
+        end
+        stall_head++;
+      end
+    endfunction
+
+    // Cycle t stalls when the credits returned before it are all spent by the
+    // lines up to t+5 and the head ticket is complete
+    function bit stall_at(longint t);
+      longint free;
+      stall_advance(t);
+      if (stall_head >= tail || !tickets[stall_head].recorded || t < tickets[stall_head].complete_cycle)
+        return 0;
+      free = longint'(CREDITS) + credit_sum[t - 1 - origin] - valid_sum[t + 5 - origin];
+      return free <= 0;
+    endfunction
+
+    // Called after the lines of cycle now are taken: every decision up to
+    // now-6 is then known
+    function void stall_step(longint now);
+      while (started && stall_evaluated < now - longint'(DECISION_DELAY)) begin
+        stall_evaluated++;
+        stall_sum.push_back(stall_sum[$] + longint'(stall_at(stall_evaluated)));
+      end
+    endfunction
+
+    // At a core reset's entry in cycle e: every ticket is gone, and the count
+    // holds only cycles after e
+    function void stall_core_reset(longint e);
+      while (started && stall_evaluated < e) begin
+        stall_evaluated++;
+        stall_sum.push_back(stall_sum[$]);
+      end
+      stall_base_low = e;
+      stall_base_high = e;
+    endfunction
+
+    // A clearing write performed somewhere in cycles first to last loses the
+    // stall cycles before the one it is performed in
+    function void stall_cleared(longint first, longint last);
+      stall_base_low = first - 1;
+      stall_base_high = last - 1;
+    endfunction
+
+    function longint stall_total(longint cycle);
+      if (cycle > stall_evaluated) begin
+        fail($sformatf("bench: stall count of cycle %0d asked before it is known", cycle));
+        return stall_sum[$];
+      end
+      return cycle <= origin ? 0 : stall_sum[cycle - origin];
+    endfunction
+
+    // Whether each of the last cycles evaluated was a stall cycle
+    function bit stall_run(int cycles);
+      return stall_evaluated - longint'(cycles) > origin
+             && stall_sum[$] - stall_total(stall_evaluated - longint'(cycles)) == longint'(cycles);
+    endfunction
+
+    // Whether the count stood still over the last cycles evaluated
+    function bit stall_still(int cycles);
+      return stall_evaluated - longint'(cycles) > origin
+             && stall_sum[$] == stall_total(stall_evaluated - longint'(cycles));
+    endfunction
+
+    // The values a read performed in cycles first to last may return
+    function void stall_bounds(longint first, longint last, output longint unsigned low,
+                               output longint unsigned high);
+      longint from;
+      longint to;
+      from = stall_total(first - longint'(STALL_VISIBLE)) - stall_total(stall_base_high);
+      to = stall_total(last - longint'(STALL_VISIBLE)) - stall_total(stall_base_low);
+      low = from < 0 ? 0 : from >= longint'(COUNT_MAX) ? COUNT_MAX : longint'(from);
+      high = to < 0 ? 0 : to >= longint'(COUNT_MAX) ? COUNT_MAX : longint'(to);
     endfunction
   endclass
 

@@ -22,7 +22,7 @@ verilator --binary --timing --assert --timescale 1ps/1ps -j 4 -Wall -Wno-fatal \
 misses=0
 
 # SCENARIOS
-for scenario in contiguous aligned unshared latency merge starve random reset; do
+for scenario in contiguous aligned unshared latency merge starve random reset stall; do
   log=$BUILD/$scenario.log
   "$BUILD/release/Vtb_oau_release" +scenario=$scenario +seed=$SEED >"$log" 2>&1 || true
   grep '^FIGURE' "$log" || true
@@ -58,6 +58,8 @@ fault_case latency bound "cycles after its last write"
 fault_case latency stray "not in flight"
 fault_case latency duplicate "already complete"
 fault_case starve descriptor "descriptor without a queue credit"
+fault_case stall complete_late "stall flag in cycle"
+fault_case stall complete_early "stall flag in cycle"
 
 # MUTANTS
 # Each changes one line of a copy of the RTL; the named assertion must fire.
@@ -123,6 +125,10 @@ mutant two_lines oau_sequencer.sv \
   "commit = complete \& has_credit \& ~head_spans;" \
   "commit = complete \& has_credit;" \
   unshared none "two lines closed in one cycle"
+mutant stall_delay oau_sequencer.sv \
+  "credit_stall <= ~has_credit \& (open_valid | complete);" \
+  "credit_stall <= \$past(~has_credit \& (open_valid | complete));" \
+  stall none "stall flag in cycle"
 
 # OTHER TOP BLOCKS
 build_other() {
@@ -181,6 +187,7 @@ other_mutant() {
   case $tb in
     oau_skid) files="$dir/rtl/oau_skid.sv $HERE/tb_oau_skid.sv" ;;
     oau_bist_seq) files="$dir/rtl/oau_pkg.sv $dir/rtl/oau_bist_seq.sv $dir/rtl/oau_top_regs.sv $HERE/tb_oau_bist_seq.sv" ;;
+    oau_top_regs) files="$dir/rtl/oau_pkg.sv $dir/rtl/oau_top_regs.sv $HERE/tb_oau_top_regs.sv" ;;
     oau_reset_tree) files="$dir/rtl/oau_reset_sync.sv $dir/rtl/oau_reset_tree.sv $HERE/tb_oau_reset_tree.sv" ;;
   esac
   build_other "$tb" "$dir/obj" $files || return
@@ -204,6 +211,23 @@ other_mutant bist_drain oau_bist_seq.sv "if (!tickets_drained) begin" "if (1'b0)
 other_mutant line_count oau_top_regs.sv "line_count <= line_count + 1'b1;" "line_count <= line_count + 2'd2;" \
   oau_bist_seq
 
+# L2 WRITE STALL COUNT
+if build_other oau_top_regs "$BUILD/top_regs" "$RTL/oau_pkg.sv" "$RTL/oau_top_regs.sv" "$HERE/tb_oau_top_regs.sv"; then
+  run_other top_regs "$BUILD/top_regs/Vtb_oau_top_regs" pass
+fi
+other_mutant stall_increment oau_top_regs.sv "stall_count <= stall_count + 1'b1;" \
+  "stall_count <= stall_count + 2'd2;" oau_top_regs
+other_mutant stall_saturate oau_top_regs.sv "end else if (credit_stall \&\& stall_count != '1) begin" \
+  "end else if (credit_stall) begin" oau_top_regs
+other_mutant stall_clear_priority oau_top_regs.sv \
+  "end else if (reg_req \&\& reg_write \&\& reg_addr == L2W_STALL_COUNT) begin" \
+  "end else if (reg_req \&\& reg_write \&\& reg_addr == L2W_STALL_COUNT \&\& !credit_stall) begin" oau_top_regs
+other_mutant stall_no_clear oau_top_regs.sv \
+  "end else if (reg_req \&\& reg_write \&\& reg_addr == L2W_STALL_COUNT) begin" "end else if (1'b0) begin" \
+  oau_top_regs
+other_mutant stall_read oau_top_regs.sv "read_value = stall_count;" "read_value = line_count;" oau_top_regs
+other_mutant stall_address oau_top_regs.sv "      L2W_STALL_COUNT: begin" "      8'h07: begin" oau_top_regs
+
 if build_other oau_reset_tree "$BUILD/reset_tree" "$RTL/oau_reset_sync.sv" "$RTL/oau_reset_tree.sv" \
   "$HERE/tb_oau_reset_tree.sv"; then
   run_other reset_tree "$BUILD/reset_tree/Vtb_oau_reset_tree" pass
@@ -222,6 +246,49 @@ if build_other oau_smoke "$BUILD/smoke" -Wno-SPECIFYIGN "$ROOT/tests/unit/common
   run_other smoke_unshared "$BUILD/smoke/Vtb_oau_smoke" pass +mode=unshared
   run_other smoke_bist "$BUILD/smoke/Vtb_oau_smoke" pass +mode=bist
 fi
+
+# STALL FLAG
+# The flag's terms are judged by the top bench's exact stall count, as only
+# the ports define the count.
+top_mutant() {
+  name=$1
+  file=$2
+  from=$3
+  to=$4
+  dir=$BUILD/mutant_$name
+  rm -rf "$dir"
+  mkdir -p "$dir/rtl"
+  cp "$RTL"/*.sv "$dir/rtl/"
+  sed -i "s/$from/$to/" "$dir/rtl/$file"
+  if cmp -s "$RTL/$file" "$dir/rtl/$file"; then
+    echo "MISS mutant $name: pattern not found in $file"
+    misses=$((misses + 1))
+    return
+  fi
+  verilator --binary --timing --timescale 1ps/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style --Mdir "$dir/obj" \
+    --top-module oau_tb "$ROOT/tb/oau_tb_pkg.sv" "$dir"/rtl/*.sv "$RTL/models/fakeregfile_128x64.sv" \
+    "$ROOT/tb/oau_tb.sv" -v "$KIT" >"$dir/build.log" 2>&1 || {
+    echo "MISS mutant $name does not build"
+    misses=$((misses + 1))
+    return
+  }
+  log=$BUILD/mutant_$name.log
+  (cd "$ROOT" && "$dir/obj/Voau_tb" +test=l2w_stall >"$log" 2>&1) || true
+  if grep -q "^BENCH PASS" "$log"; then
+    echo "MISS mutant $name survived"
+    misses=$((misses + 1))
+  else
+    echo "pass mutant $name seen: $(grep -m1 "BENCH FAIL" "$log" | cut -c1-150)"
+  fi
+}
+
+top_mutant flag_credit oau_sequencer.sv "credit_stall <= ~has_credit \& (open_valid | complete);" \
+  "credit_stall <= open_valid | complete;"
+top_mutant flag_open oau_sequencer.sv "credit_stall <= ~has_credit \& (open_valid | complete);" \
+  "credit_stall <= ~has_credit \& complete;"
+top_mutant flag_complete oau_sequencer.sv "credit_stall <= ~has_credit \& (open_valid | complete);" \
+  "credit_stall <= ~has_credit \& open_valid;"
+top_mutant flag_reset oau_sequencer.sv "credit_stall <= 1'b0;" "credit_stall <= 1'b1;"
 
 if [ "$misses" -ne 0 ]; then
   echo "$misses misses"

@@ -70,7 +70,8 @@ module tb_oau_bist_seq;
     .head(head),
     .tail(tail),
     .credits(credits),
-    .line_sent(line_sent)
+    .line_sent(line_sent),
+    .credit_stall(1'b0)
   );
 
   int cycle = 0;
@@ -259,7 +260,7 @@ module tb_oau_bist_seq;
     expect_error(1'b1, 8'h02, "write to BIST_STATUS");
     expect_error(1'b1, 8'h03, "write to BIST_CYCLES");
     expect_error(1'b1, 8'h04, "write to RELEASE_STATUS");
-    expect_error(1'b0, 8'h06, "read of an unmapped address");
+    expect_error(1'b0, 8'h07, "read of an unmapped address");
     expect_error(1'b1, 8'hFF, "write to an unmapped address");
     @(posedge clk);
     traffic = 1'b0;

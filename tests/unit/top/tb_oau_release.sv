@@ -22,6 +22,11 @@ module tb_oau_release;
   int    starve_period;     // L2 withholds credits for starve_length of every starve_period cycles
   int    starve_length;
   int    alloc_lead;        // cycles between a ticket's allocation reaching release and its completion
+  int    withhold_percent;  // chance per cycle that L2 starts withholding credits
+  int    withhold_max;      // longest withholding, cycles
+  int    small_percent;     // share of sizes from 1 to 24 bytes when random
+  int    pause_percent;     // chance per cycle that completions pause
+  int    pause_max;         // longest pause, cycles
 
   localparam int WINDOW_LINES = 2 * TICKETS;
   localparam int RING = 16;
@@ -57,6 +62,7 @@ module tb_oau_release;
   logic                   l2w_sent;
   logic                   line_sent;
   logic [3:0]             credits;
+  logic                   credit_stall;
   logic [3:0]             rel_valid = '0;
   logic [511:0]           rel_data [4];
   logic [255:0]           lane_data [4];
@@ -92,7 +98,8 @@ module tb_oau_release;
     .l2w_credit(l2w_credit),
     .l2w_sent(l2w_sent),
     .line_sent(line_sent),
-    .credits(credits)
+    .credits(credits),
+    .credit_stall(credit_stall)
   );
 
   for (genvar s = 0; s < 4; s++) begin : g_lane
@@ -124,6 +131,10 @@ module tb_oau_release;
   bit     completed [];
   bit     abandoned [];     // in flight at a core reset
   int     received_bytes [];
+  int     complete_cycle [];    // first cycle in which it is complete at the head
+  bit     decided [];           // the line with its last bytes is decided
+  int     decision_cycle [];
+  int     decision_tickets [];  // tickets carried by that line
 
   longint expect_serial [longint];
   byte    expect_value [longint];
@@ -164,6 +175,8 @@ module tb_oau_release;
   logic [TICKET_BITS:0] head_seen = '0;
 
   int l2_credits = L2W_CREDITS;
+  int withheld_until = 0;
+  int paused_until = 0;
   int credit_return_cycle [$];
   int lines = 0;
   int first_line_cycle = -1;
@@ -213,7 +226,8 @@ module tb_oau_release;
     end
     previous_counter = counter;
     size[s] = fixed_size >= 0 ? fixed_size
-            : (random_range(0, 99) < zero_percent ? 0 : random_range(1, 128));
+            : (random_range(0, 99) < zero_percent ? 0
+               : random_range(1, small_percent > 0 && random_range(0, 99) < small_percent ? 24 : 128));
     offset = next_offset[counter];
     next_offset[counter] = offset + size[s];
     address[s] = (longint'(counter + 1) << 30) + offset;
@@ -223,6 +237,8 @@ module tb_oau_release;
     completed[s] = 1'b0;
     abandoned[s] = 1'b0;
     received_bytes[s] = 0;
+    complete_cycle[s] = -1;
+    decided[s] = 1'b0;
     allocate_cycle[s] = cycle;
     for (int i = 0; i < size[s]; i++) begin
       longint a;
@@ -263,6 +279,7 @@ module tb_oau_release;
   task automatic complete_ticket(int s);
     write_t w;
     landing[s] = cycle + (fault == "late_write" ? 6 : 2);
+    complete_cycle[s] = cycle + 1 + COMPLETE_DELAY + int'(fault == "complete_late") - int'(fault == "complete_early");
     completed[s] = 1'b1;
     completions++;
     last_completed = s;
@@ -339,6 +356,7 @@ module tb_oau_release;
     bit           any_poison;
     int           count;
     int           latest;
+    int           finished [$];
     count = 0;
     low = 1 << 30;
     high = -1;
@@ -372,6 +390,9 @@ module tb_oau_release;
           end
           received[a] = 1'b1;
           received_bytes[s]++;
+          if (received_bytes[s] == size[s]) begin
+            finished.push_back(s);
+          end
           if (data[8*b +: 8] != expect_value[a]) begin
             fail($sformatf("byte %0h of serial %0d: %02h, expected %02h", a, s, data[8*b +: 8], expect_value[a]));
           end
@@ -395,6 +416,11 @@ module tb_oau_release;
       end
     end
     last_line_max_serial = high;
+    foreach (finished[i]) begin
+      decided[finished[i]] = 1'b1;
+      decision_cycle[finished[i]] = cycle - DECISION_DELAY;
+      decision_tickets[finished[i]] = high - low + 1;
+    end
     if (high > low) begin
       merged_lines++;
     end
@@ -418,6 +444,139 @@ module tb_oau_release;
     last_line_cycle = cycle;
   endtask
 
+  // STALL FLAG
+  // The specification completes a ticket 11 cycles after its record is
+  // accepted, and the top takes 8 of them to bring its completion to cmp_valid
+  // here, so a ticket is complete 3 cycles after its cycle on cmp_valid.
+  localparam int COMPLETE_DELAY = 3;
+  localparam int DECISION_DELAY = 6;   // decision to send a line to its l2w_valid
+  localparam int MERGE_LIMIT = 4;
+
+  // Per cycle since power-on: l2w_credit and l2w_sent cycles up to and
+  // including it, the core reset and the flag. The credit sums run on through
+  // a core reset alone.
+  int credit_sum [$];
+  int sent_sum [$];
+  bit core_up [$];
+  logic flag_seen [$];
+
+  int stall_evaluated = -1;
+  int stall_head = 0;
+  bit bytes_seen = 1'b0;
+  int bytes_decision;
+  int bytes_tickets;
+  bit zero_seen = 1'b0;
+  int zero_pass;
+
+  int flags_checked = 0;
+  int flags_in_reset = 0;
+  int flags_skipped = 0;
+  int stall_cycles = 0;
+  int stall_zero_head = 0;
+  int stall_span_head = 0;
+  int stall_after_reset = 0;
+  int stall_onsets = 0;          // stalls that start as the head becomes complete
+  int merge_limit_passes = 0;
+  int stall_errors = 0;
+
+  // Moves the head past the tickets released by cycle t. A ticket with bytes
+  // goes in the cycle after the decision on its last line, one of size zero in
+  // the cycle after it passes.
+  function automatic void stall_advance(int t);
+    int pass;
+    bit limited;
+    while (stall_head < allocated && completed[stall_head]) begin
+      if (size[stall_head] > 0) begin
+        if (!decided[stall_head] || decision_cycle[stall_head] + 1 > t) begin
+          break;
+        end
+        bytes_seen = 1'b1;
+        bytes_decision = decision_cycle[stall_head];
+        bytes_tickets = decision_tickets[stall_head];
+      end else begin
+        pass = complete_cycle[stall_head];
+        limited = 1'b0;
+        if (zero_seen && zero_pass + 1 > pass) begin
+          pass = zero_pass + 1;
+        end
+        if (bytes_seen && bytes_decision + int'(bytes_tickets >= MERGE_LIMIT) > pass) begin
+          limited = bytes_tickets >= MERGE_LIMIT && bytes_decision + 1 > pass;
+          pass = bytes_decision + int'(bytes_tickets >= MERGE_LIMIT);
+        end
+        if (pass + 1 > t) begin
+          break;
+        end
+        merge_limit_passes += int'(limited);
+        zero_seen = 1'b1;
+        zero_pass = pass;
+      end
+      stall_head++;
+    end
+  endfunction
+
+  // Cycle t stalls when the credits returned before it are all spent by the
+  // lines up to t+5 and the head ticket is complete.
+  function automatic bit stall_at(int t);
+    int free;
+    stall_advance(t);
+    if (stall_head >= allocated || !completed[stall_head] || t < complete_cycle[stall_head]) begin
+      return 1'b0;
+    end
+    free = L2W_CREDITS + credit_sum[t - 1] - sent_sum[t + DECISION_DELAY - 1];
+    return free <= 0;
+  endfunction
+
+  // The flag of cycle t+1 answers for cycle t. A cycle in the core reset
+  // has none. The last five cycles before a core reset are not judged, because
+  // their lines can be cut off by the reset and the count loses them anyway.
+  task automatic stall_judge(int t);
+    bit expected;
+    bit near_reset;
+    if (!core_up[t]) begin
+      flags_in_reset++;
+      if (flag_seen[t + 1] !== 1'b0) begin
+        stall_errors++;
+        fail($sformatf("stall flag in cycle %0d is %b for a cycle in the core reset", t + 1, flag_seen[t + 1]));
+      end
+      return;
+    end
+    near_reset = 1'b0;
+    for (int k = t + 1; k < t + DECISION_DELAY; k++) begin
+      near_reset |= !core_up[k];
+    end
+    if (near_reset) begin
+      flags_skipped++;
+      return;
+    end
+    expected = stall_at(t);
+    flags_checked++;
+    if (expected) begin
+      stall_cycles++;
+      stall_zero_head += int'(size[stall_head] == 0);
+      stall_span_head += int'(int'(address[stall_head] % 128) + size[stall_head] > 128);
+      stall_after_reset += int'(resets > 0);
+      stall_onsets += int'(t == complete_cycle[stall_head]);
+    end
+    if (flag_seen[t + 1] !== expected) begin
+      stall_errors++;
+      fail($sformatf("stall flag in cycle %0d is %b, expected %b for cycle %0d (head serial %0d)", t + 1,
+                     flag_seen[t + 1], expected, t, stall_head));
+    end
+  endtask
+
+  // Called once the lines of cycle now are taken, so every decision up to
+  // now-6 and every line up to now are known.
+  task automatic stall_step(int now);
+    credit_sum.push_back((now > 0 ? credit_sum[now - 1] : 0) + int'(l2w_credit));
+    sent_sum.push_back((now > 0 ? sent_sum[now - 1] : 0) + int'(l2w_sent));
+    core_up.push_back(core_reset_n);
+    flag_seen.push_back(credit_stall);
+    while (stall_evaluated < now - (DECISION_DELAY - 1)) begin
+      stall_evaluated++;
+      stall_judge(stall_evaluated);
+    end
+  endtask
+
   // CYCLE
   // At each edge the outputs of the cycle that ends are observed, then the
   // inputs of the next cycle are driven.
@@ -436,7 +595,11 @@ module tb_oau_release;
     if (l2w_credit) begin
       l2_credits++;
     end
-    if (credit_return_cycle.size() > 0 && credit_return_cycle[0] <= cycle + 1) begin
+    stall_step(cycle);
+    if (withhold_percent > 0 && withheld_until <= cycle && random_range(0, 999) < 10 * withhold_percent) begin
+      withheld_until = cycle + random_range(1, withhold_max);
+    end
+    if (credit_return_cycle.size() > 0 && credit_return_cycle[0] <= cycle + 1 && withheld_until <= cycle) begin
       l2w_credit <= 1'b1;
       void'(credit_return_cycle.pop_front());
       if (fault == "credit" && fault_done == 0 && cycle > 500) begin
@@ -486,7 +649,10 @@ module tb_oau_release;
       end
 
       // at most one completion a cycle
-      if (cycle - last_completion_cycle >= spacing) begin
+      if (pause_percent > 0 && paused_until <= cycle && random_range(0, 999) < 10 * pause_percent) begin
+        paused_until = cycle + random_range(1, pause_max);
+      end
+      if (cycle - last_completion_cycle >= spacing && paused_until <= cycle) begin
         s = pick_completion();
         if (s >= 0) begin
           complete_ticket(s);
@@ -539,6 +705,9 @@ module tb_oau_release;
       end
       epoch = allocated;
       released_head = allocated;
+      stall_head = allocated;
+      bytes_seen = 1'b0;
+      zero_seen = 1'b0;
       desc_sent = allocated;
       desc_credits = DESC_QUEUE;
       credit_due.delete();
@@ -580,6 +749,11 @@ module tb_oau_release;
     starve_period = 0;
     starve_length = 0;
     alloc_lead = 2;
+    withhold_percent = 0;
+    withhold_max = 1;
+    small_percent = 0;
+    pause_percent = 0;
+    pause_max = 1;
 
     case (scenario)
       "contiguous": begin
@@ -644,6 +818,24 @@ module tb_oau_release;
         credit_delay_max = 40;
         reset_at = '{3001, 7003, 7077};
       end
+      "stall": begin
+        total = 12000;
+        counters = 3;
+        stay_percent = 85;
+        start_offset = 7;
+        zero_percent = 15;
+        small_percent = 60;
+        poison_percent = 5;
+        shuffle = 8;
+        credit_delay_min = 10;
+        credit_delay_max = 40;
+        withhold_percent = 1;
+        withhold_max = 120;
+        pause_percent = 4;
+        pause_max = 40;
+        spacing = 3;
+        reset_at = '{5003};
+      end
       default: begin
         $fatal(1, "unknown scenario %s", scenario);
       end
@@ -669,6 +861,10 @@ module tb_oau_release;
     abandoned = new[total];
     received_bytes = new[total];
     allocate_cycle = new[total];
+    complete_cycle = new[total];
+    decided = new[total];
+    decision_cycle = new[total];
+    decision_tickets = new[total];
     next_offset = new[counters];
     for (int k = 0; k < counters; k++) begin
       next_offset[k] = start_offset;
@@ -713,6 +909,24 @@ module tb_oau_release;
     $display("FIGURE %s release_latency_max %0d", scenario, latency_max);
     $display("FIGURE %s uncontended_completions %0d", scenario, uncontended_count);
     $display("FIGURE %s core_resets %0d", scenario, resets);
+    $display("FIGURE %s stall_flags_checked %0d", scenario, flags_checked);
+    $display("FIGURE %s stall_flags_in_reset %0d", scenario, flags_in_reset);
+    $display("FIGURE %s stall_flags_before_reset_unjudged %0d", scenario, flags_skipped);
+    $display("FIGURE %s stall_cycles %0d", scenario, stall_cycles);
+    $display("FIGURE %s stall_cycles_zero_head %0d", scenario, stall_zero_head);
+    $display("FIGURE %s stall_cycles_spanning_head %0d", scenario, stall_span_head);
+    $display("FIGURE %s stall_cycles_after_reset %0d", scenario, stall_after_reset);
+    $display("FIGURE %s zero_passes_after_merge_limit %0d", scenario, merge_limit_passes);
+    $display("FIGURE %s stall_cycles_head_just_complete %0d", scenario, stall_onsets);
+    $display("FIGURE %s stall_flag_mismatches %0d", scenario, stall_errors);
+    if (flags_checked < cycle / 2) begin
+      fail($sformatf("stall flag judged in only %0d of %0d cycles", flags_checked, cycle));
+    end
+    if (scenario == "stall" && (stall_cycles < 1000 || stall_zero_head < 20 || stall_span_head < 20
+                                || stall_after_reset < 100 || merge_limit_passes < 5
+                                || stall_onsets < 50)) begin
+      fail("stall scenario did not reach every case of the flag");
+    end
     if (errors == 0) begin
       $display("PASS %s seed %0d", scenario, seed);
     end else begin
