@@ -367,8 +367,10 @@ module oau_rsv_pipe
     rsv_req_ready <= core_reset_n && !hold_rsv && ready_next;
   end
 
-  assign pipe_empty = !(skid_valid || r0_valid || r1_valid || r2_valid || r3_valid);
-  assign busy = !pipe_empty || desc_write;
+  // The flush may start only once no request can still be taken. Ready is a cycle behind
+  // flush_busy, so a request can be accepted in the first cycle of a flush.
+  assign pipe_empty = !(rsv_req_ready || skid_valid || r0_valid || r1_valid || r2_valid || r3_valid);
+  assign busy = skid_valid || r0_valid || r1_valid || r2_valid || r3_valid || desc_write;
 
   // ASSERTIONS
   always_ff @(posedge clk) begin
