@@ -22,7 +22,7 @@ set east_registers {{^u_reset_tree\.core_gate_n\[1\]} {^u_reset_tree\.core_reset
 # The stages of the intake's east-bound ports stand in the channels that
 # those ports face, which puts the long wire after the stage.
 set channel_logic {
-    0 {{^u_fill_req_west\. ^u_head_stage\. ^u_desc_credit_stage\. ^u_tail_stage\.} {^u_fill_req_east\.}}
+    0 {{^u_fill_req_west\. ^u_fill_taken_west\. ^u_head_stage\. ^u_desc_credit_stage\. ^u_tail_stage\.} {^u_fill_req_east\. ^u_fill_taken_east\.}}
     2 {{^u_fill_rsp_west\. ^u_desc_stage\.} {^u_fill_rsp_east\.}}
 }
 set fill_east_reach 6.0                  ;# the east fill slices' box beyond their channel

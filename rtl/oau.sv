@@ -106,6 +106,7 @@ module oau
   logic                   fill_req_valid;
   logic [95:0]            fill_req_data;
   logic                   fill_req_ready;
+  logic                   fill_req_taken;
   logic                   fill_rsp_valid;
   logic [63:0]            fill_rsp_data;
   logic                   fill_rsp_ready;
@@ -158,6 +159,7 @@ module oau
     .fill_req_valid(fill_req_valid),
     .fill_req_data(fill_req_data),
     .fill_req_ready(fill_req_ready),
+    .fill_req_taken(fill_req_taken),
     .fill_rsp_valid(fill_rsp_valid),
     .fill_rsp_data(fill_rsp_data),
     .fill_rsp_ready(fill_rsp_ready),
@@ -599,6 +601,23 @@ module oau
   end
 
   assign l2f_req_valid = request_pin_valid & core_open_east;
+
+  // Each request that L2 accepts is reported back to the intake, which holds a flush until
+  // its last write-back is accepted here. A register at the east pins, one beside the intake.
+  logic fill_req_taken_east;
+
+  oau_reg_stage u_fill_taken_east (
+    .clk(clk),
+    .d(l2f_req_valid & l2f_req_ready),
+    .q(fill_req_taken_east)
+  );
+
+  oau_reg_stage u_fill_taken_west (
+    .clk(clk),
+    .d(fill_req_taken_east),
+    .q(fill_req_taken)
+  );
+
   assign l2f_rsp_ready = response_pin_ready & core_open_east;
 
   // SHADER PORTS

@@ -36,6 +36,7 @@ module oau_fill_ctrl
   output logic                    fill_req_valid,
   output logic [95:0]             fill_req_data,
   input  logic                    fill_req_ready,
+  input  logic                    fill_req_taken,  // a request accepted on l2f_req, a few cycles late
   input  logic                    fill_rsp_valid,
   input  logic [63:0]             fill_rsp_data,
   output logic                    fill_rsp_ready
@@ -69,6 +70,8 @@ module oau_fill_ctrl
   logic                    push_write_back;
   logic                    push_read;
   logic [TAG_BITS-1:0]     next_tag;
+  logic [2:0]              outstanding;        // handed to the top, not yet accepted by L2
+  logic                    handed_over;
 
   // Lowest set bit by prefix OR
   function automatic logic [ENTRIES-1:0] lowest(input logic [ENTRIES-1:0] bits);
@@ -163,6 +166,19 @@ module oau_fill_ctrl
     end
   end
 
+  // OUTSTANDING REQUESTS
+  // A request stays outstanding from its handover to the top's fill path until L2 accepts it
+  // on l2f_req. Up to four wait in the path's register slices and two more as late pulses.
+  assign handed_over = fill_req_valid && fill_req_ready;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      outstanding <= '0;
+    end else begin
+      outstanding <= outstanding + 3'(handed_over) - 3'(fill_req_taken);
+    end
+  end
+
   // SEQUENCER
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
@@ -207,7 +223,7 @@ module oau_fill_ctrl
           victim <= first_held;
           if (|entry_valid) begin
             state <= FLUSH_WRITE;
-          end else if (port_free) begin
+          end else if (port_free && outstanding == '0) begin
             state <= IDLE;
             flush_busy <= 1'b0;
           end
@@ -224,7 +240,7 @@ module oau_fill_ctrl
     end
   end
 
-  assign fill_busy = (state != IDLE && state != FLUSH && state != FLUSH_WRITE) || fill_req_valid;
+  assign fill_busy = (state != IDLE && state != FLUSH && state != FLUSH_WRITE) || fill_req_valid || outstanding != '0;
 
   // ASSERTIONS
   always_ff @(posedge clk) begin
@@ -237,6 +253,10 @@ module oau_fill_ctrl
         assert (|(victim & entry_valid))
           else $error("write-back of a free entry");
       end
+      assert (!(fill_req_taken && outstanding == '0))
+        else $error("fill request accepted by L2 without one outstanding");
+      assert (!(handed_over && !fill_req_taken && outstanding == 3'd7))
+        else $error("outstanding fill request count overflows");
       if (state == FLUSH || state == FLUSH_WRITE) begin
         assert (!miss_valid)
           else $error("miss during a flush");

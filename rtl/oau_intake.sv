@@ -31,6 +31,7 @@ module oau_intake
   output logic                   fill_req_valid,
   output logic [95:0]            fill_req_data,
   input  logic                   fill_req_ready,
+  input  logic                   fill_req_taken,
   input  logic                   fill_rsp_valid,
   input  logic [63:0]            fill_rsp_data,
   output logic                   fill_rsp_ready,
@@ -268,6 +269,7 @@ module oau_intake
     .fill_req_valid(fill_req_valid),
     .fill_req_data(fill_req_data),
     .fill_req_ready(fill_req_ready),
+    .fill_req_taken(fill_req_taken),
     .fill_rsp_valid(fill_rsp_valid),
     .fill_rsp_data(fill_rsp_data),
     .fill_rsp_ready(fill_rsp_ready)
