@@ -416,8 +416,6 @@ module oau_slice
     .core_reset_n(core_reset_n),
     .rd_valid(rd_valid),
     .rd_ticket(rd_ticket),
-    .bist_active(bist_active),
-    .bist_ren(bist_macro_ren),
     .macro_ren(macro_ren),
     .macro_raddr(macro_raddr),
     .macro_rdata(macro_rdata),

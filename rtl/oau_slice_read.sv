@@ -4,8 +4,6 @@ module oau_slice_read (
   input  logic              core_reset_n,
   input  logic              rd_valid,
   input  logic [7:0]        rd_ticket,
-  input  logic              bist_active,
-  input  logic [15:0]       bist_ren,
   output logic [15:0]       macro_ren,
   output logic [6:0]        macro_raddr,
   input  logic [15:0][63:0] macro_rdata,
@@ -20,7 +18,6 @@ module oau_slice_read (
   logic       pair_2;
   logic       valid_3;
   logic       pair_3;
-  logic [15:0] load;
 
   // EAST EDGE COMMAND
   always_ff @(posedge clk) begin
@@ -44,22 +41,11 @@ module oau_slice_read (
   assign macro_raddr = ticket_1[7:1];
 
   // FIRST FLOPS
-  // Each macro's read data goes straight into its own flops, loaded the cycle after its read.
-  always_ff @(posedge clk) begin
-    if (!core_reset_n) begin
-      load <= '0;
-    end else if (bist_active) begin
-      load <= bist_ren;
-    end else begin
-      load <= macro_ren;
-    end
-  end
-
+  // Each macro's read data goes straight into its own flops, which load in every cycle. The
+  // macro holds its output between reads, so the flops hold the last read too.
   for (genvar macro = 0; macro < 16; macro++) begin : gen_first
     always_ff @(posedge clk) begin
-      if (load[macro]) begin
-        first[macro] <= macro_rdata[macro];
-      end
+      first[macro] <= macro_rdata[macro];
     end
   end
 
