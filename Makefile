@@ -23,8 +23,6 @@ STAGES := 1_floorplan 2_scan 3_pdn 4_place 5_cts 6_1_groute 6_2_route 6_3_eco 6_
 CONSTRAINTS := $(sort $(wildcard constraints/*))
 FLOW_COMMON := flow/settings.tcl flow/outline.tcl flow/load.tcl $(LAYOUT_TOOL_FILES)
 
-include eco/source.mk
-
 .PHONY: layout outline views images check-floorplan check-floorplan-cases ci ci-flow FORCE
 # The slice and the intake are laid out to GDS side by side, each on
 # FLOW_THREADS threads, and their views written from the routed layouts; the
@@ -48,23 +46,19 @@ ci:
 	scripts/ci.sh
 
 # SIGN-OFF
-# Every level from a clean build to GDS, the ECO's top on the top of record
-# and the hand-off views, the sign-off command on each level in turn (the
-# partitions first, as both tops read their runs, and the ECO's top last),
-# then the project's own checks, those of the ECO's top last. Every step
-# from the ECO's layout on runs, also after one fails, and the run fails if
-# any did.
-SIGNOFF_LEVELS := oau_slice oau_intake oau oau_eco
+# Every level from a clean build to GDS and the hand-off views, the sign-off
+# command on each level in turn (the partitions first, as the top reads
+# their runs), then the project's own checks. Every step from the hand-off
+# on runs, also after one fails, and the run fails if any did.
+SIGNOFF_LEVELS := oau_slice oau_intake oau
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, --release judges the release bars.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = check-floorplan xcheck scan-check bist-fault bist-fault-gates timing-flat timing-skew timing-slvt timing-macro port-budgets test-map-check unit-tests \
-  $(ECO_OWN_CHECKS)
+OWN_CHECKS = check-floorplan xcheck scan-check bist-fault bist-fault-gates timing-flat timing-skew timing-slvt timing-macro port-budgets test-map-check unit-tests
 .PHONY: signoff
 signoff:
 	$(MAKE) synth
 	$(MAKE) layout
 	@status=0; \
-	$(MAKE) eco-stage || { echo "ECO 1 layout stage failed"; status=1; }; \
 	$(MAKE) handoff || { echo "hand-off failed"; status=1; }; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level $(SIGNOFF_FLAGS) || status=1; \
@@ -199,11 +193,6 @@ $(foreach level,$(PARTITIONS) oau,$(eval $(call VIEWS_RULE,$(level))))
 # integration notes. The copy goes on past a missing file, so that the check
 # at the end lists every file that is missing or empty.
 #
-# The top handed off is the ECO's, release 1.1, which make signoff builds
-# before the hand-off; this rule does not rebuild it. The top of record
-# stays in the build and goes out only with HANDOFF_TOP=$(BUILD)/oau, so
-# that integration never receives two tops of one name.
-#
 # The top's abstract is handed off with the thermal monitor's keep-out cut
 # out of its obstructions on the layers that the routed top and its
 # partitions leave free there; the build's own view stays as written. Where
@@ -224,14 +213,13 @@ LEF_KEEPOUT := openroad -no_splash -python -exit scripts/lef_keepout.py \
   $(foreach part,$(PARTITIONS),--partition $(part)=$(BUILD)/$(part)/layout/6_final.def)
 TOP_DEF := $(call layout_of,$(top_DESIGN),6_final.def)
 TOP_ABSTRACT := $(BUILD)/$(top_DESIGN)/views/$(top_DESIGN).lef
-HANDOFF_TOP ?= $(ECO_DIR)
 
 .PHONY: handoff handoff-check handoff-cases
 handoff: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef $(call layout_of,$(level),6_final.gds))
 	rm -rf $(HANDOFF)
 	for level in $(HANDOFF_LEVELS); do \
 	  dir=$(HANDOFF)/$$level; mkdir -p $$dir/constraints; \
-	  source=$(BUILD)/$$level; [ $$level != $(top_DESIGN) ] || source=$(HANDOFF_TOP); \
+	  source=$(BUILD)/$$level; \
 	  cp $$source/layout/6_final.gds $$dir/$$level.gds; \
 	  cp $$source/layout/6_final.v $$dir/$$level.v; \
 	  cp $$source/layout/6_final.spef $$dir/$$level.spef; \
@@ -243,7 +231,7 @@ handoff: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef $(ca
 	  cp constraints/$${level}_ports.tcl $(addprefix constraints/,$(HANDOFF_SOURCED)) $$dir/constraints/; \
 	done; true
 	cp $(addprefix doc/,$(HANDOFF_DOCS)) $(HANDOFF)/ || true
-	set -o pipefail; $(LEF_KEEPOUT) --def $(HANDOFF_TOP)/layout/6_final.def --abstract $(HANDOFF_TOP)/views/$(top_DESIGN).lef \
+	set -o pipefail; $(LEF_KEEPOUT) --def $(TOP_DEF) --abstract $(TOP_ABSTRACT) \
 	  --out $(HANDOFF)/$(top_DESIGN)/$(top_DESIGN).lef 2>&1 | grep -v '^\[INFO ODB' || true
 	$(MAKE) --no-print-directory handoff-check
 
@@ -299,11 +287,10 @@ handoff-cases:
 # TEST MAP
 # The map of record is written from the routed netlists of every level of
 # record; test-map-check fails where the committed file differs from them.
-# Neither rebuilds a layout. doc/test_map.rst is the released top's map,
-# which eco/checks.mk writes and checks.
+# Neither rebuilds a layout.
 TEST_MAP_COMMAND := scripts/test_map.py $(foreach lef,$(CELL_LEFS),--lef $(lef)) $(foreach part,$(PARTITIONS),--partition $(part))
-TEST_MAP := $(TEST_MAP_COMMAND) --title 'Test map of release 1.0' --release 1.0
-TEST_MAP_DOC := doc/test_map_1_0.rst
+TEST_MAP := $(TEST_MAP_COMMAND) --title 'Test map of release 1.2' --release 1.2
+TEST_MAP_DOC := doc/test_map.rst
 .PHONY: test-map test-map-check test-map-cases
 test-map:
 	$(TEST_MAP) --build $(BUILD) --doc $(TEST_MAP_DOC)
@@ -386,5 +373,3 @@ top-views: $(BUILD)/oau/views/oau.lef
 
 FORCE:
 
-include eco/layout.mk
-include eco/checks.mk

@@ -66,32 +66,26 @@ collect() {
 
 levels="oau_slice oau_intake oau"
 checks=${CI_SIGNOFF_CHECKS:-lock,design,bench,mutants,coverage}
-eco_checks=${CI_ECO_SIGNOFF_CHECKS:-lock,design,bench}
 threads=${CI_THREADS:-4}
 
 # SOURCES AND BENCH, BESIDE THE LAYOUT AT FULL SIZE
 # The three levels' sign-off of their sources and bench reads the netlists
 # of synthesis but no layout, so it runs while the flow rebuilds what has
-# changed. The ECO's top runs its patched sources and bench beside them.
+# changed.
 step "synthesis" make -j1 synth
-step "ECO 1 sources and synthesis" make -j1 eco-src build/oau_eco/synth/oau.v
 for level in $levels; do
   background "signoff $checks $level" \
     signoff run "signoff/$level.toml" --only "$checks" -j "$threads" --out "build/ci/signoff/$level"
 done
-background "signoff $eco_checks oau_eco" \
-  signoff run signoff/oau_eco.toml --only "$eco_checks" -j "$threads" --out build/ci/signoff/oau_eco
 step "flow" make -j1 ci-flow
 collect
 
 # EQUIVALENCE OF THE LAST LAYOUT NETLIST, EARLY SIGN-OFF ON THE PLACED LAYOUTS
-# The ECO's layout stage works on the routed top of record beside them.
 for level in $levels; do
   background "equivalence $level" make -j1 "equiv-$level"
   background "signoff early $level" \
     signoff run "signoff/$level.toml" --early "build/$level/layout/4_place.def" --out "build/ci/early/$level"
 done
-background "ECO 1 layout" make -j1 eco-stage
 collect
 
 # OWN CHECKS, EACH ALSO SEEN TO FAIL ON ITS BAD INPUT
@@ -147,23 +141,18 @@ report_own_checks() {
 
 # ROUTED LEVELS
 # Placement, macros, supplies, routing, slack and electrical rules on the
-# final layout of every level and of the ECO's top. Misses stand in
+# final layout of every level. Misses stand in
 # signoff/pending. The own checks of every level run beside them.
 rm -f build/ci/logs/own_*
 run_own_checks &
 own_pid=$!
-for level in $levels oau_eco; do
+for level in $levels; do
   background "signoff layout $level" \
     signoff run "signoff/$level.toml" --only placement,macros,grid,routing,slack,electrical -j "$threads" \
     --out "build/ci/layout/$level"
 done
-# The ECO's sources and synthesis are taken as made above: the bad cases
-# of record write files under tests/ again, which the sources' key reads.
-background "ECO 1 own checks" make -j1 -o build/oau_eco/src/applied -o build/oau_eco/synth/oau.v eco-ci-checks
-# The unit tests of every level's blocks, and those of the top's blocks on
-# the ECO's patched copy, each with its fault and mutant cases.
+# The unit tests of every level's blocks, each with its fault and mutant cases.
 background "unit tests" make -j1 unit-tests
-background "ECO 1 unit tests" make -j1 -o build/oau_eco/src/applied eco-unit-top
 collect
 wait "$own_pid"
 report_own_checks
