@@ -233,7 +233,9 @@ module oau_tb;
   bit          rec_enable = 1'b1;
   bit          auto_record;
   int          rsp_ready_percent = 100;
+  int          rsp_ready_period;                 // one cycle in each period, 0 for the percentage
   int          l2f_ready_percent = 100;
+  int          l2f_ready_one_in;                 // one cycle in this many at random, 0 for the percentage
   int          fill_latency_min = 4;
   int          fill_latency_max = 4;
   int          credit_delay_min = 1;
@@ -256,6 +258,29 @@ module oau_tb;
   bit          first_tag_known;
   logic [7:0]  first_tag;
   bit          first_tag_pending = 1'b1;
+
+  // flushes under a stream of reservations
+  typedef struct {
+    longint first;
+    longint last;                                // exclusive
+  } span_t;
+
+  bit          flush_traffic;
+  bit          flush_window;                     // from the flush write's sending to CONTROL.flush reading 0
+  longint      counter_accept_cycle [logic [47:0]];
+  longint      counter_write_back_cycle [logic [47:0]];
+  longint      answered_bytes [logic [47:0]];
+  span_t       handed_spans [logic [47:0]][$];
+  int unsigned traffic_write_backs;
+
+  // l2f_req around a flush
+  longint      write_back_cycles [$];
+  bit          flush_armed;                      // an idle unit's flush write is in the ring
+  bit          rsv_closed;                       // from its first accepted write-back to its last
+  bit          ready_reported;
+  int          write_backs_due;
+  longint      write_wait_start = -1;            // run of cycles with a write-back valid on l2f_req
+  longint      write_wait_last = -1;
 
   // drop stream for the reset sweep: one unallocated record every cycle
   bit          drop_stream;
@@ -469,6 +494,16 @@ module oau_tb;
       rsp_hold_data = rsv_rsp_data;
       fill_request_hold = l2f_req_valid && !l2f_req_ready && !entering;
       fill_request_hold_data = l2f_req_data;
+      if (rsv_closed && !ready_reported && rsv_req_ready === 1'b1) begin
+        fail($sformatf("rsv_req_ready high during a flush with %0d of its write-backs not yet accepted on l2f_req",
+                       write_backs_due));
+        ready_reported = 1;
+      end
+      if (l2f_req_valid && l2f_req_data[88]) begin
+        if (write_wait_last != cycle - 1)
+          write_wait_start = cycle;
+        write_wait_last = cycle;
+      end
       if (l2w_valid)
         take_line(outstanding_before);
       if (rsv_fire)
@@ -598,10 +633,14 @@ module oau_tb;
     expected.ticket = 8'(expected.serial);
     expected.wave = wave;
     expected.accept_cycle = cycle;
-    expected.measurable = expected.hit && misses_pending == 0;
+    // Under flush traffic the model keeps every counter cached, so a refill
+    // after a flush counts as a hit there and its latency is not measured.
+    expected.measurable = expected.hit && misses_pending == 0 && !flush_traffic;
     if (!expected.hit)
       misses_pending++;
     expected_responses.push_back(expected);
+    if (flush_traffic)
+      counter_accept_cycle[counter] = cycle;
     rsv_accepted++;
     last_rsv_accept_cycle = cycle;
     if (first_accepts_armed && first_rsv_accept == 0)
@@ -648,6 +687,8 @@ module oau_tb;
                          offset, ticket, wave, model.offset, model.ticket, model.wave));
       end
     end
+    if (flush_traffic)
+      hand_out(scoreboard.tickets[expected.serial].counter, offset, scoreboard.tickets[expected.serial].size);
     issued.push_back('{serial: expected.serial, ticket: ticket,
                        size: scoreboard.tickets[expected.serial].size, wave: wave});
     if (auto_record)
@@ -682,6 +723,16 @@ module oau_tb;
       if (tag != 0)
         fail($sformatf("write-back of counter %h with tag %h", counter, tag));
       l2_memory[counter] = {l2_word(counter)[55:32], offset};
+      if (flush_armed || rsv_closed)
+        write_back_cycles.push_back(cycle);
+      if (flush_armed) begin
+        flush_armed = 0;
+        rsv_closed = 1;
+      end
+      if (rsv_closed) begin
+        write_backs_due--;
+        rsv_closed = write_backs_due > 0;
+      end
     end else begin
       if (offset != 0)
         fail($sformatf("fill read of counter %h with offset field %h", counter, offset));
@@ -706,10 +757,66 @@ module oau_tb;
                         due: cycle + longint'(random_range(fill_latency_min, fill_latency_max)),
                         epoch: core_epoch});
     end
-    counter_model.check_request(write, counter, offset);
+    if (flush_traffic)
+      check_traffic_request(write, counter, offset);
+    else
+      counter_model.check_request(write, counter, offset);
     if (directed)
       check_directed_request(write, counter, offset);
   endtask
+
+  // A write-back under flush traffic carries every reservation accepted on its
+  // counter so far, since none may be accepted between a flush's start and its
+  // last write-back
+  function automatic void check_traffic_request(logic write, logic [47:0] counter, logic [31:0] offset);
+    if (!write)
+      return;
+    traffic_write_backs++;
+    counter_write_back_cycle[counter] = cycle;
+    if (!flush_window)
+      fail($sformatf("write-back of counter %h with no flush running", counter));
+    if (!counter_model.cached.exists(counter))
+      fail($sformatf("write-back of counter %h, which was never reserved", counter));
+    else if (offset != counter_model.cached[counter][31:0])
+      fail($sformatf("flush write-back of counter %h carries offset %h, but the reservations accepted on it end at %h",
+                     counter, offset, counter_model.cached[counter][31:0]));
+  endfunction
+
+  // Offsets handed out on each counter, as merged spans
+  function automatic void hand_out(logic [47:0] counter, logic [31:0] offset, int size);
+    span_t spans [$];
+    longint first;
+    longint last;
+    bit merged;
+    if (!answered_bytes.exists(counter))
+      answered_bytes[counter] = 0;
+    answered_bytes[counter] += longint'(size);
+    if (size == 0)
+      return;
+    first = longint'(offset);
+    last = first + longint'(size);
+    if (handed_spans.exists(counter))
+      spans = handed_spans[counter];
+    foreach (spans[i]) begin
+      if (first < spans[i].last && spans[i].first < last) begin
+        fail($sformatf("offsets %h to %h of counter %h handed out twice (%h to %h were handed out before)",
+                       first, last - 1, counter, spans[i].first, spans[i].last - 1));
+        return;
+      end
+    end
+    merged = 0;
+    foreach (spans[i]) begin
+      if (spans[i].last == first || spans[i].first == last) begin
+        spans[i].first = spans[i].first < first ? spans[i].first : first;
+        spans[i].last = spans[i].last > last ? spans[i].last : last;
+        merged = 1;
+        break;
+      end
+    end
+    if (!merged)
+      spans.push_back('{first: first, last: last});
+    handed_spans[counter] = spans;
+  endfunction
 
   task automatic take_fill_response();
     fill_t fill;
@@ -778,11 +885,11 @@ module oau_tb;
       rec_data <= entry.data;
     end
 
-    ready = chance(rsp_ready_percent);
+    ready = rsp_ready_period > 0 ? cycle % longint'(rsp_ready_period) == 0 : chance(rsp_ready_percent);
     rsv_rsp_ready <= ready;
     if (!ready)
       rsp_ready_low_cycle = cycle + 1;
-    l2f_req_ready <= chance(l2f_ready_percent);
+    l2f_req_ready <= l2f_ready_one_in > 0 ? $urandom % 32'(l2f_ready_one_in) == 0 : chance(l2f_ready_percent);
 
     if (fill_fire || power_on_active)
       l2f_rsp_valid <= 1'b0;
@@ -3235,6 +3342,240 @@ module oau_tb;
     end_checks();
   endtask
 
+  // FLUSHES UNDER TRAFFIC
+  bit stream_on;
+  bit stream_running;
+  int status_reads_covered;
+
+  // A request on rsv_req in every cycle, mostly on the first counter
+  task automatic reservation_stream(logic [47:0] counters [6]);
+    stream_running = 1;
+    while (stream_on) begin
+      if (rsv_queue.size() < 2)
+        reserve(chance(70) ? counters[0] : counters[random_range(1, 5)],
+                chance(4) ? random_range(129, 255) : random_range(0, 128));
+      @(negedge clk);
+    end
+    stream_running = 0;
+  endtask
+
+  // One offset handed out twice makes every later byte of its counter collide
+  // in the scoreboard, so the run ends soon after the first failure, once the
+  // responses on the stale offset are in.
+  bit race_watch;
+
+  task automatic race_watcher();
+    wait (failures != 0 || !race_watch);
+    if (!race_watch)
+      return;
+    wait_cycles(40);
+    $display("flush race: stopped after the first failure");
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Flush written and CONTROL polled back to back. Every counter reserved
+  // before the write was sent and not written back since must have been
+  // written back by the time CONTROL.flush reads 0.
+  task automatic flush_under_traffic(string label);
+    ring_result_t result;
+    longint sent;
+    int polls;
+    flush_window = 1;
+    ring_job(STOP_INTAKE, CONTROL, 1'b1, 32'h1, RING_DONE, result);
+    sent = result.sent_cycle;
+    polls = 0;
+    do begin
+      ring_job(STOP_INTAKE, CONTROL, 1'b0, 32'h0, RING_DONE, result);
+      polls++;
+    end while (result.data[0] && polls < 20);
+    flush_window = 0;
+    if (result.data[0])
+      fail($sformatf("%s: CONTROL.flush still 1 after %0d polls", label, polls));
+    foreach (counter_accept_cycle[counter])
+      if (counter_accept_cycle[counter] < sent
+          && !(counter_write_back_cycle.exists(counter)
+               && counter_write_back_cycle[counter] > counter_accept_cycle[counter]))
+        fail($sformatf("%s: counter %h reserved in cycle %0d not written back by the flush sent in cycle %0d",
+                       label, counter, counter_accept_cycle[counter], sent));
+  endtask
+
+  // Flushes started over the ring at every phase against a steady stream of
+  // hits, so that some reservation is accepted in a flush's first cycle. The
+  // responses are taken at random half the time, in one cycle of six, or at
+  // random 15% of the time. The last two leave the reservation pipeline empty
+  // before most acceptances.
+  task automatic test_flush_race();
+    localparam int TRIALS = 60;
+    int percent [3] = '{50, 0, 15};
+    int period [3] = '{0, 6, 0};
+    logic [47:0] counters [6];
+    logic [31:0] start [6];
+    longint unsigned write_backs_before;
+    for (int i = 0; i < 6; i++) begin
+      counters[i] = 48'h0000_0D00_0000 + 48'(i) * 48'h40;
+      start[i] = $urandom & 32'h0FFF_FFFF;
+      set_counter(counters[i], 24'h0D0000 + 24'(4 * i), start[i]);
+    end
+    auto_record = 1;
+
+    // six counters cached
+    for (int i = 0; i < 6; i++)
+      reserve(counters[i], 4);
+    drain();
+    for (int i = 0; i < 6; i++)
+      start[i] += 32'd4;
+
+    // the stream
+    flush_traffic = 1;
+    stream_on = 1;
+    race_watch = 1;
+    fork
+      reservation_stream(counters);
+      race_watcher();
+    join_none
+    write_backs_before = traffic_write_backs;
+    for (int kind = 0; kind < 3; kind++) begin
+      rsp_ready_percent = percent[kind];
+      rsp_ready_period = period[kind];
+      wait_cycles(200);
+      /*verilator unroll_disable*/
+      for (int trial = 0; trial < TRIALS; trial++) begin
+        wait_cycles(trial % 13);
+        flush_under_traffic($sformatf("flush race, stream %0d, trial %0d", kind, trial));
+      end
+    end
+    stream_on = 0;
+    wait (!stream_running);
+    wait_responses();
+
+    // a last flush with the port idle: L2 holds every counter's start plus
+    // the sizes answered on it
+    flush_under_traffic("flush race, idle");
+    foreach (counters[i]) begin
+      logic [31:0] expected;
+      expected = start[i] + 32'(answered_bytes.exists(counters[i]) ? answered_bytes[counters[i]] : 0);
+      if (l2_word(counters[i])[31:0] !== expected)
+        fail($sformatf("flush race: L2 holds offset %h for counter %h, expected %h from the sizes answered on it",
+                       l2_word(counters[i])[31:0], counters[i], expected));
+    end
+    $display("flush race: %0d flushes, %0d write-backs, %0d reservations", 3 * TRIALS + 1,
+             traffic_write_backs - write_backs_before, rsv_accepted);
+    if (traffic_write_backs - write_backs_before < 3 * TRIALS)
+      fail("flush race: fewer write-backs than flushes");
+    race_watch = 0;
+    counter_model.flush_performed();
+    flush_traffic = 0;
+    rsp_ready_percent = 100;
+    rsp_ready_period = 0;
+    end_checks();
+  endtask
+
+  // Flush of an idle unit with L2 taking l2f_req one cycle in one_in, and
+  // CONTROL and STATUS polled back to back (or STATUS alone until bit 17 reads
+  // 0). A write-back accepted after the flush write was sent shows that the
+  // flush runs, so with offer set a reservation waits on rsv_req from then on.
+  task automatic flush_slow_l2(string label, logic [47:0] waiting, int one_in, bit by_status, bit offer);
+    ring_result_t result;
+    int unsigned job;
+    int due;
+    int polls;
+    int covered;
+    bit running;
+    bit watch_status;
+    counter_model.flush_begin();
+    due = counter_model.flush_expected.size();
+    write_back_cycles.delete();
+    write_backs_due = due;
+    flush_armed = 1;
+    ready_reported = 0;
+    l2f_ready_one_in = one_in;
+    job = ring_post(STOP_INTAKE, CONTROL, 1'b1, 32'h1, 32'h0, 32'h0, RING_DONE);
+    while (ring_jobs_done <= job && !rsv_closed)
+      @(negedge clk);
+    counter_model.flush_performed();
+    if (offer)
+      reserve(waiting, 8);
+    while (ring_jobs_done <= job)
+      @(negedge ring_clk);
+
+    polls = 0;
+    covered = 0;
+    running = 1;
+    watch_status = by_status;
+    while (running && polls < 400) begin
+      logic [7:0] address;
+      int accepted;
+      if (watch_status)
+        address = STATUS;
+      else if (by_status)
+        address = CONTROL;
+      else
+        address = polls % 2 == 0 ? CONTROL : STATUS;
+      ring_job(STOP_INTAKE, address, 1'b0, 32'h0, RING_DONE, result);
+      polls++;
+      accepted = 0;
+      foreach (write_back_cycles[i])
+        if (write_back_cycles[i] <= result.answer_cycle)
+          accepted++;
+      if (address == CONTROL) begin
+        running = result.data[0];
+        if (!running && accepted < due)
+          fail($sformatf("%s: CONTROL.flush reads 0 in cycle %0d with %0d of %0d write-backs accepted on l2f_req",
+                         label, result.answer_cycle, accepted, due));
+      end else begin
+        watch_status = watch_status && result.data[17];
+        if (!result.data[17] && accepted < due)
+          fail($sformatf("%s: STATUS reads %h in cycle %0d with %0d of %0d write-backs accepted on l2f_req",
+                         label, result.data, result.answer_cycle, accepted, due));
+        if (write_wait_start <= result.sent_cycle && write_wait_last >= result.answer_cycle) begin
+          covered++;
+          if (!result.data[16])
+            fail($sformatf("%s: STATUS reads %h while a write-back waited on l2f_req from cycle %0d to %0d",
+                           label, result.data, result.sent_cycle, result.answer_cycle));
+        end
+      end
+    end
+    if (running)
+      fail($sformatf("%s: CONTROL.flush still 1 after %0d polls", label, polls));
+    if (flush_armed || rsv_closed)
+      fail($sformatf("%s: %0d write-backs not accepted after CONTROL.flush read 0", label, write_backs_due));
+    flush_armed = 0;
+    rsv_closed = 0;
+    counter_model.flush_end();
+    l2f_ready_one_in = 0;
+    $display("%s: %0d write-backs, %0d polls, %0d STATUS reads inside a wait on l2f_req", label, due, polls, covered);
+    status_reads_covered += covered;
+  endtask
+
+  task automatic test_flush_slow_l2();
+    localparam int CASES = 6;
+    int cached [CASES] = '{17, 17, 32, 24, 32, 8};
+    int one_in [CASES] = '{200, 200, 4, 50, 2, 1};
+    bit by_status [CASES] = '{0, 1, 0, 1, 0, 0};
+    bit offer [CASES] = '{1, 0, 1, 1, 1, 1};
+    logic [47:0] counters [32];
+    for (int i = 0; i < 32; i++) begin
+      counters[i] = 48'h0000_0E00_0000 + 48'(i) * 48'h40;
+      set_counter(counters[i], 24'h0E0000 + 24'(4 * i), $urandom & 32'h0FFF_FFFF);
+    end
+    auto_record = 1;
+    for (int c = 0; c < CASES; c++) begin
+      for (int i = 0; i < cached[c]; i++)
+        reserve(counters[i], random_range(1, 128));
+      for (int i = 0; i < 2 * cached[c]; i++)
+        reserve(counters[random_range(0, cached[c] - 1)], random_range(0, 128));
+      drain();
+      flush_slow_l2($sformatf("slow L2, %0d counters, ready one cycle in %0d%s%s", cached[c], one_in[c],
+                              by_status[c] ? ", STATUS polled" : "", offer[c] ? "" : ", no reservation"),
+                    counters[c], one_in[c], by_status[c], offer[c]);
+      drain();
+    end
+    if (status_reads_covered == 0)
+      fail("bench: no STATUS read fell inside a wait on l2f_req");
+    end_checks();
+  endtask
+
   // WATCHDOG
   initial begin
     string name;
@@ -3265,7 +3606,7 @@ module oau_tb;
     test_started = 1;
     case (test_name)
       "workload", "reservations", "records", "bad_records", "core_reset", "ring_reset", "bist", "bist_fault",
-      "directed", "registers", "l2w_stall": wait (test_finished);
+      "directed", "registers", "l2w_stall", "flush_race", "flush_slow_l2", "flush": wait (test_finished);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     ring_sync();
@@ -3370,6 +3711,17 @@ module oau_tb;
       test_l2w_stall();
       test_finished = 1;
     end
+  end
+
+  // flush runs both flush tests, one after the other
+  initial begin
+    wait (test_started);
+    if (test_name == "flush_race" || test_name == "flush")
+      test_flush_race();
+    if (test_name == "flush_slow_l2" || test_name == "flush")
+      test_flush_slow_l2();
+    if (test_name == "flush_race" || test_name == "flush_slow_l2" || test_name == "flush")
+      test_finished = 1;
   end
 
   initial begin
