@@ -25,6 +25,7 @@ BENCH_RUNS = [
     " +rf_fault1=*u_intake.*u_ticket_queue.u_macro_0.u_macro:3:62:read:1 +expect_fail_slice0=0200 +expect_fail_intake=1",
     "+test=directed",
     "+test=registers",
+    "+test=flush",
 ]
 
 SLICE_BENCH_RUNS = [
@@ -50,6 +51,7 @@ LEVELS = {
         "reset": {"port": "rst_n", "active": "low", "sync": False},
         "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": False}],
         "instance": None,
+        "more_runs": ["+test=l2w_stall"],
     },
     "oau_intake": {
         "path": "designs/oau_intake.json",
@@ -132,7 +134,7 @@ def main():
             "inc": [],
             "data": BENCH_DATA,
             "seconds": 40,
-            "plusargs": BENCH_RUNS,
+            "plusargs": BENCH_RUNS + setting.get("more_runs", []),
         }
         if "bench" in setting:
             own_bench = setting["bench"]
