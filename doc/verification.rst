@@ -69,6 +69,9 @@ Each run is selected by ``+test=NAME``. ``ring_clk`` runs at 4.0 ns with a phase
    * - ``registers``
      - Power-on values and IDs of all six stops, writes to read-only registers and accesses to unmapped addresses (error, no effect), frames to stops 6 and 7, two frames in the ring at once, a frame to each stop right behind one that passes it, counters clearing on a write, ``CONTROL.reset_hold`` after a core reset alone (a write with bit 1 clear leaves it, one with bit 1 set clears it, and a reservation waits until then), and a power-on in mid-traffic, just after a core reset alone, that clears the credit count, the fill tag and the hold.
      - Register ring, power-on
+   * - ``flush``
+     - Two parts, which ``+test=flush_race`` and ``+test=flush_slow_l2`` also run alone. First, 181 flushes over the ring against a request on ``rsv_req`` in every cycle on six cached counters, most of them on one, with ``rsv_rsp_ready`` high at random half the time, in one cycle of six, or at random 15% of the time, and the ring write moved by 0 to 12 cycles from one flush to the next, so that some reservation is accepted in a flush's first cycle. Each write-back must carry every reservation accepted on its counter so far, each counter reserved before the flush write must be written back before ``CONTROL.flush`` reads 0, and no offset of a counter is handed out twice across the flushes. After a last flush with the port idle, L2 must hold each counter's start plus the sizes answered on it. The cache reference's check of the ``l2f`` requests and the hit latency are left out in this part. Second, six flushes of an idle unit with 8 to 32 counters cached and L2 taking ``l2f_req`` in one cycle of 1, 2, 4, 50 or 200 at random, with ``CONTROL`` and ``STATUS`` read back to back, or ``STATUS`` alone. ``CONTROL.flush`` and ``STATUS[17]`` must read 1 until L2 has accepted the flush's last write-back, ``STATUS[16]`` must read 1 in a read during which a write-back waits on ``l2f_req`` throughout, and ``rsv_req_ready`` must stay low from the first accepted write-back to the last, with a reservation waiting in five of the six.
+     - Counter cache, flush
    * - ``l2w_stall``
      - Release 1.1 only (the ECO's patched testbench). About 5,000 cycles with L2 withholding credits at random and records out of order, size-zero tickets at the head behind lines of 4 and of 3 tickets, two complete tickets in a line left open for a third whose record is held, a clearing write during a stall, a core reset alone and a ring reset alone in mid-traffic (the second during a stall), and a read in the first access after each reset. ``L2W_STALL_COUNT`` is compared with the scoreboard's count from the port traffic, exactly where the count stands still over the read's frame and otherwise within the counts at the frame's send and answer. Every other run also checks the count after each drain.
      - ``L2W_STALL_COUNT``
@@ -78,6 +81,8 @@ The exact cycle of a clearing write against a counted cycle, and the count's sat
 The other half of the count's latency is checked by the unit test of the release path (``stall`` scenario, and every other scenario as well). It judges the release block's stall flag in every cycle against the stall rule taken at the block's ports. The flag in cycle t+1 must be high exactly when cycle t stalls. Credits are counted from ``l2w_credit`` and ``l2w_sent`` since power-on, through a core reset alone. A ticket is complete 3 cycles after its completion on ``cmp_valid``, because the top brings a record's completion to the release block 8 cycles after its acceptance and the rule completes it at 11. A cycle in a core reset must have a low flag. The last five cycles before a core reset are not judged, because a line that the reset cuts off takes no credit at the pin and the count loses those cycles anyway. The scenario withholds credits and pauses completions at random, and has size-zero tickets, spanning tickets, lines of 4 tickets and a core reset in mid-traffic. It fails unless it reaches each of these cases and stalls that begin as the head becomes complete. A flag delayed by one more register in the sequencer fails this check, and so does the bench with the completion delay taken as 2 or 4.
 
 The checks of the reservation hold and of the merge limit were seen to fail on the RTL before those fixes, in a copy of the tree at commit da9dbd6 with the older intake or sequencer. Without the hold 5 of the 9 runs fail (``core_reset``, ``ring_reset``, ``bist``, ``directed``, ``registers``), each on ``rsv_req_ready`` high in the first cycle out of a core reset alone. Without the merge limit 5 runs fail on a line carrying more than 4 tickets, and with that check relaxed the ``records`` run fails on the chain of 32 small tickets, whose first line left 40 cycles after ticket 0's window write.
+
+The ``flush`` run was seen to fail on the RTL before the two flush fixes, in a copy of the tree at commit 7b538fa with this testbench, in the simulator and in sign-off's Verilator build. ``flush_race`` fails on a write-back that lacks the advance of a reservation accepted in the flush's first cycle (offset 0x03def80a where the reservations accepted end at 0x03def83b), and then on the same offsets handed out again after the refill. ``flush_slow_l2`` fails on ``rsv_req_ready`` high with 4 write-backs not yet accepted, on ``CONTROL.flush`` reading 0 with 14 of 17 write-backs accepted, and on ``STATUS`` reading 0x00000067 while a write-back waited on ``l2f_req``. With eight other ring phases (``+ring_phase_ps``), the ``flush`` run failed on the older RTL in its first part within 15,000 ns, and passed on the fixed RTL.
 
 Sign-off builds the testbench in Verilator without ``--assert``, so the RTL's own assertions (among them the release bound in the sequencer) are not checked there, and the repository has no make target for the testbench with them. We built the same RTL and testbench with ``--assert`` by hand at commit da9dbd6 and ran all nine runs with seed 1. Every run ends on ``BENCH PASS`` with no assertion failure.
 
