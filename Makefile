@@ -330,6 +330,54 @@ test-map-cases:
 	@cat $(TEST_MAP_CASES)/cut.txt
 	@echo "test-map-cases: PASS, the cut chain stopped the generator"
 
+# FIRST FLOPS
+# Every bit of every register file's rdata_out must drive one flop's data
+# pin and nothing else, in the final netlists as they lie. Flops and their
+# data pins come from the sequential Liberty files of every Vt.
+SEQ_LIBS := $(foreach vt,RVT LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+FIRST_FLOPS_LEFS := $(foreach lef,$(CELL_LEFS),--lef $(lef))
+FIRST_FLOPS := python3 scripts/first_flops.py $(FIRST_FLOPS_LEFS) $(foreach lib,$(SEQ_LIBS),--liberty $(lib))
+FIRST_FLOPS_NETLISTS ?= $(foreach part,$(PARTITIONS),$(call layout_of,$(part),6_final.v))
+.PHONY: first-flops first-flops-cases
+first-flops:
+	$(FIRST_FLOPS) $(FIRST_FLOPS_NETLISTS)
+
+# Bad netlists written from the slice's good one, with one output bit of
+# u_bank1_col2.u_macro through a buffer, with a second load and on its
+# flop's scan input, a netlist without register files, one with a statement
+# that is no instance, a missing netlist and a missing Liberty file. Each
+# must fail and print every line of its expected.txt, and the good netlist
+# must pass.
+FIRST_FLOPS_CASES := $(BUILD)/first_flops_cases
+FIRST_FLOPS_CASE_NETLIST ?= $(call layout_of,oau_slice,6_final.v)
+# $(1) case, $(2) outcome (pass or fail), $(3) command
+define first_flops_case
+	@test -f tests/cases/first_flops/$(1)/expected.txt || { echo "$(1): no tests/cases/first_flops/$(1)/expected.txt"; exit 1; }
+	@if $(3) > $(FIRST_FLOPS_CASES)/$(1).txt 2>&1; then outcome=pass; else outcome=fail; fi; \
+	if [ $$outcome != $(2) ]; then \
+	  echo "$(1): the check should $(2) and did not"; cat $(FIRST_FLOPS_CASES)/$(1).txt; exit 1; fi; \
+	while read -r line; do \
+	  grep -qF -- "$$line" $(FIRST_FLOPS_CASES)/$(1).txt || \
+	    { echo "$(1): no '$$line' in the check's report"; cat $(FIRST_FLOPS_CASES)/$(1).txt; exit 1; }; \
+	done < tests/cases/first_flops/$(1)/expected.txt; \
+	grep '^VIOLATION\|cannot' $(FIRST_FLOPS_CASES)/$(1).txt || true; \
+	echo "$(1): $(2) as expected"
+endef
+
+first-flops-cases:
+	rm -rf $(FIRST_FLOPS_CASES)
+	python3 tests/cases/first_flops/make_cases.py $(FIRST_FLOPS_LEFS) --netlist $(FIRST_FLOPS_CASE_NETLIST) \
+	  --instance u_bank1_col2.u_macro --bit 17 --out $(FIRST_FLOPS_CASES)
+	$(call first_flops_case,good,pass,$(FIRST_FLOPS) $(FIRST_FLOPS_CASE_NETLIST))
+	$(call first_flops_case,buffer,fail,$(FIRST_FLOPS) $(FIRST_FLOPS_CASES)/buffer.v)
+	$(call first_flops_case,fanout,fail,$(FIRST_FLOPS) $(FIRST_FLOPS_CASES)/fanout.v)
+	$(call first_flops_case,scan_input,fail,$(FIRST_FLOPS) $(FIRST_FLOPS_CASES)/scan_input.v)
+	$(call first_flops_case,no_macro,fail,$(FIRST_FLOPS) $(FIRST_FLOPS_CASES)/no_macro.v)
+	$(call first_flops_case,unparsed,fail,$(FIRST_FLOPS) $(FIRST_FLOPS_CASES)/unparsed.v)
+	$(call first_flops_case,missing_netlist,fail,$(FIRST_FLOPS) $(FIRST_FLOPS_CASES)/missing.v)
+	$(call first_flops_case,missing_liberty,fail,python3 scripts/first_flops.py $(FIRST_FLOPS_LEFS) --liberty $(FIRST_FLOPS_CASES)/missing.lib $(FIRST_FLOPS_CASE_NETLIST))
+	@echo "first-flops-cases: PASS, the check failed on each bad netlist and input and passed the good netlist"
+
 # PICTURES
 # OpenROAD's viewer draws a saved DEF without a display.
 $(BUILD)/%/layout/4_place.png: $(BUILD)/%/layout/4_place.odb

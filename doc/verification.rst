@@ -138,6 +138,76 @@ The run makes no traffic, since a stuck bit would corrupt it. It prints ``BIST_C
 
 Sign-off's bench runs ``bist_fault`` too, with row 77 bit 12 of slice 0's bank 2, column 1 stuck at 0 on its write port and row 3 bit 62 of the intake's ticket queue macro 0 stuck at 1 on its read port, so that the top's mutants, coverage and gate-level simulation see a failing BIST. Sign-off's gate-level simulation flattens a partition's netlist and renames its macros (``u_bank2_col1.u_macro`` becomes ``u_u_bank2_col1.u_macro``), so this run names them ``u_slice0.*u_bank2_col1.u_macro`` and ``u_intake.*u_ticket_queue.u_macro_0.u_macro``.
 
+First flops after the register files
+------------------------------------
+
+The requirements put test multiplexers on the register file's inputs only and nothing between a macro output and its first flop. ``make first-flops`` (``scripts/first_flops.py``) holds the final netlists of the slice and the intake to that rule (``build/LEVEL/layout/6_final.v``, or the netlists that ``FIRST_FLOPS_NETLISTS`` names). It reads the kit's LEF views for the pin directions of every cell, and its sequential Liberty files of all three Vts at SS for the flops. A cell is a flop when its Liberty view has an ``ff`` group. Its data pin is the one pin that ``next_state`` names, and for a scan flop the input that its own multiplexer passes with the select low (``D`` of ``SDFH``, whose ``SI`` and ``SE`` form that multiplexer). For every ``fakeregfile_128x64`` and every bit of ``rdata_out``, the net must have exactly one load, and that load must be a flop's data pin. Anything else is a violation, printed with the macro pin, the net and its loads: a gate or buffer, a second load, an output port, or a flop's ``SI``. The check prints the macros, bits and first flops of each netlist. It fails on any violation, on a netlist without register files, on a statement that is not an instance or declaration (an ``assign`` among them) and on a missing file.
+
+Our runs on netlists of commit b711b01, and on the slice synthesized from commit 7b538fa, before its read path lost the load enable:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Macros
+     - Bits
+     - First flops
+     - Violations
+   * - slice, synthesized at 7b538fa
+     - 16
+     - 1,024
+     - 0
+     - 1,024, each bit into an ``AO32x1``, the load enable's multiplexer
+   * - slice, synthesized at b711b01
+     - 16
+     - 1,024
+     - 1,024
+     - 0
+   * - slice, final netlist at b711b01
+     - 16
+     - 1,024
+     - 1,024
+     - 0
+   * - intake, synthesized and final netlist at b711b01
+     - 2
+     - 128
+     - 128
+     - 0
+
+At the intake every bit of both ticket queue macros drives the D pin of its register in ``first_0`` or ``first_1`` and nothing else. The check reads the netlist's connections only, so it says nothing of the timing of these paths, which ``make timing-macro`` covers.
+
+``make first-flops-cases`` writes bad netlists from the slice's final netlist into ``build/first_flops_cases`` (``tests/cases/first_flops/make_cases.py``), all on bit 17 of ``u_bank1_col2.u_macro``. Each must end as listed and print every line of its ``expected.txt`` in ``tests/cases/first_flops``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+     - Input
+   * - ``good``
+     - pass
+     - the final netlist itself
+   * - ``buffer``
+     - fail
+     - a ``BUFx2`` between the bit and its flop
+   * - ``fanout``
+     - fail
+     - an inverter on the bit beside its flop
+   * - ``scan_input``
+     - fail
+     - the bit on its flop's ``SI`` and the scan net on its ``D``
+   * - ``no_macro``
+     - fail
+     - every register file taken out
+   * - ``unparsed``
+     - fail
+     - a statement that is no instance
+   * - ``missing_netlist``, ``missing_liberty``
+     - fail
+     - a netlist and a Liberty file that do not exist
+
+The register file's derated setup and hold are checked by ``make timing-macro`` (Timing checks, section Register file paths).
+
 Slice testbench
 ---------------
 

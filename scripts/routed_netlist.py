@@ -136,6 +136,8 @@ class Netlist:
         return bits
 
     def _instance(self, statement):
+        if len(statement) < 4 or statement[2] != "(" or statement[-1] != ")":
+            raise NetlistError(f"{self.path}: unparsed statement: {' '.join(statement[:8])}")
         cell = statement[0]
         name = self._name(statement[1])
         if cell not in self.cells:
