@@ -25,8 +25,8 @@ The unit is hardened in two levels. The partitions ``oau_slice`` (placed four ti
      - ``slvt_share/LEVEL``
    * - Register file paths
      - ``make timing-macro``
-     - 30 ps of setup slack
-     - ``macro_slack/LEVEL``
+     - 30 ps of setup slack, and setup and hold at the library's times 1.10
+     - ``macro_slack/LEVEL`` (slack only)
 
 ``make timing-checks`` runs all four, and ``make signoff`` runs them after the sign-off command. None of them rebuilds a layout. Each reads the files under ``build/`` as the layout targets left them, and fails where one is missing. A key in ``signoff/pending`` covers its own item and every item below it, so ``flat_timing`` alone covers every mode and ``flat_timing/func/hold`` covers hold in ``func`` at both corners. A listed miss is printed with its entry and does not fail the check.
 
@@ -89,7 +89,11 @@ The specification allows SLVT on at most 25% of the cells. ``make timing-slvt`` 
 Register file paths
 -------------------
 
-Functional macro paths keep 30 ps of setup slack. ``make timing-macro`` times each partition alone on its routed netlist and SPEF with its own ``constraints/LEVEL_func.sdc``, at the slow corner, and reads the worst setup slack through every data pin of every ``fakeregfile_128x64``. At an input it takes the paths that end there, and at an output the paths that leave the macro. The functional SDC holds the test multiplexers on their functional inputs, so BIST paths are not counted. Pins with no timed path (inputs tied to a constant) are counted and shown, and a level with no timed path into or out of its macros fails. So does a register without a clock edge and a driver without parasitics. The worst paths in and out are written to ``build/timing/macro/LEVEL/paths.in`` and ``paths.out``.
+Functional macro paths keep 30 ps of setup slack. ``make timing-macro`` times each partition alone on its routed netlist and SPEF with its own ``constraints/LEVEL_func.sdc``, at the slow corner, and reads the worst setup slack through every data pin of every ``fakeregfile_128x64``. At an input it takes the paths that end there, and at an output the paths that leave the macro. The functional SDC holds the test multiplexers on their functional inputs, so BIST paths are not counted. Pins with no timed path (inputs tied to a constant) are counted and shown, and a level with no timed path into or out of its macros fails. So does a register without a clock edge and a driver without parasitics. The worst paths in and out are written to ``build/timing/macro/LEVEL/paths.in`` and ``paths.out``, and the worst hold paths in to ``paths.hold``.
+
+The register file has a typical view only, so its setup and hold checks are each lengthened by 10% (``constraints/memories.tcl``). The same session reads, for every timed input pin of every register file, the margin that the timer applies on the worst setup path and on the worst hold path into it, which ``report_checks`` prints as the library setup and hold time. Each must equal the Liberty view's setup or hold value for that pin and edge times 1.10, within 0.01 ps. The check fails where a timed input has no setup or no hold check, and where a table of the Liberty view holds more than one value, since the margin then depends on the slews. A wrong margin fails the check whatever ``signoff/pending`` lists, because it is a fault of the constraints and not a timing miss. Only ``func`` at the slow corner is checked, the one mode and corner of the session. The other modes and the fast corner source the same file, but no check reads their margins.
+
+On layouts built from commit b711b01 the check read 4,608 checks at the slice (2,304 inputs, setup and hold) and 312 at the intake (156 timed inputs, the other 132, the write masks and four data bits, without a timed path in ``func``), every one 55.0 ps against the library's 50.0 ps. With ``memories.tcl`` of commit 7b538fa, which derated the delays only, every one of them stayed at 50.0 ps and the check failed at both levels. The slice's worst input slack moved from 82.7 to 77.7 ps and the intake's from 169.5 to 164.5 ps.
 
 Bad inputs
 ----------
@@ -166,3 +170,9 @@ Bad inputs
    * - ``macro_missing_spef``
      - fail
      - no SPEF for the slice
+   * - ``macro_no_check_derate``
+     - fail
+     - the register file behind one buffer, with ``memories.tcl`` without its two ``-cell_check`` lines, so setup and hold stay at 50 ps
+   * - ``macro_no_hold_derate``
+     - fail
+     - the same without the ``-early -cell_check`` line alone, so only hold stays at 50 ps

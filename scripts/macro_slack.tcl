@@ -36,10 +36,23 @@ foreach cell $macros {
     }
 }
 
-# WORST PATHS
 set inputs [get_pins -of_objects $macros -filter "direction == input && is_clock == 0"]
+
+# CHECK MARGINS
+# The setup and hold margin that the timer applies at each input pin, its
+# derates included, on the worst path of each check
+foreach delay {max min} {
+    set path_ends [find_timing_paths -path_delay $delay -to $inputs -group_path_count [llength $inputs] -endpoint_path_count 1]
+    foreach path_end $path_ends {
+        set margin [format %.3f [expr {[$path_end margin] * 1e12}]]
+        puts $report "CHECK [get_full_name [$path_end pin]] [$path_end check_role] [$path_end end_transition] $margin"
+    }
+}
+
+# WORST PATHS
 set outputs [get_pins -of_objects $macros -filter "direction == output"]
 report_checks -path_delay max -to $inputs -group_path_count 3 -endpoint_path_count 1 -format full_clock_expanded -digits 1 > $paths_file.in
+report_checks -path_delay min -to $inputs -group_path_count 3 -endpoint_path_count 1 -format full_clock_expanded -digits 1 > $paths_file.hold
 report_checks -path_delay max -through $outputs -group_path_count 3 -endpoint_path_count 1 -format full_clock_expanded -digits 1 > $paths_file.out
 
 puts $report "END"

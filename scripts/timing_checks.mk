@@ -49,7 +49,7 @@ endef
 
 timing-cases: timing-flat-cases timing-skew-cases timing-slvt-cases timing-macro-cases
 
-$(TIMING_CASES)/written: tests/cases/timing/make_timing_cases.py
+$(TIMING_CASES)/written: tests/cases/timing/make_timing_cases.py constraints/memories.tcl
 	python3 tests/cases/timing/make_timing_cases.py --out $(TIMING_CASES)
 	touch $@
 
@@ -99,3 +99,5 @@ case_macro = $(MACRO_SLACK) --build $(TIMING_CASES)/$(1)/build --constraints $(T
 timing-macro-cases: $(TIMING_CASES)/written
 	$(call timing_case,macro_low,fail,$(call case_macro,macro_low))
 	$(call timing_case,macro_missing_spef,fail,$(call case_macro,macro_missing_spef))
+	$(call timing_case,macro_no_check_derate,fail,$(call case_macro,macro_no_check_derate))
+	$(call timing_case,macro_no_hold_derate,fail,$(call case_macro,macro_no_hold_derate))

@@ -225,8 +225,9 @@ def flat_case(folder, chain=8, slice0_clocked=True, top_spef=True, garbled=False
 
 # MACRO PATHS
 # A slice whose register file takes its write data through a chain of
-# buffers, so that the path into the macro keeps less than 30 ps.
-def macro_case(folder, chain=6, spef=True):
+# buffers, so that the path into the macro keeps less than 30 ps. The
+# derates may lose the lines that match a pattern, which must be there.
+def macro_case(folder, chain=6, spef=True, drop=None):
     module = Module("oau_slice", [("clk", "I"), ("wr_data", "I"), ("rel_data", "O")])
     module.add("clock_buffer", "BUFx4_ASAP7_75t_R", {"A": "clk", "Y": "clock_leaf"})
     module.add("u_write_q", "DFFHQNx1_ASAP7_75t_R", {"CLK": "clock_leaf", "D": "wr_data", "QN": "write_0"})
@@ -245,7 +246,13 @@ source [file join [file dirname [info script]] memories.tcl]
 set_input_delay -clock clk 0 [get_ports wr_data]
 set_output_delay -clock clk 0 [get_ports rel_data]
 """)
-    shutil.copy(os.path.join(CONSTRAINTS, "memories.tcl"), f"{folder}/constraints/memories.tcl")
+    derates = open(os.path.join(CONSTRAINTS, "memories.tcl")).read().splitlines(keepends=True)
+    if drop:
+        kept = [line for line in derates if drop not in line]
+        if len(kept) == len(derates):
+            raise SystemExit(f"make_timing_cases: no line of memories.tcl holds {drop}")
+        derates = kept
+    write(f"{folder}/constraints/memories.tcl", "".join(derates))
     write(f"{folder}/pending", "")
 
 
@@ -289,6 +296,8 @@ def main():
     flat_case(f"{args.out}/skew_no_port", period=1000, extra_group="ring_in_*")
     macro_case(f"{args.out}/macro_low")
     macro_case(f"{args.out}/macro_missing_spef", spef=False)
+    macro_case(f"{args.out}/macro_no_check_derate", chain=1, drop="-cell_check")
+    macro_case(f"{args.out}/macro_no_hold_derate", chain=1, drop="-early -cell_check")
     slvt_case(f"{args.out}/slvt_over")
     slvt_case(f"{args.out}/slvt_unparsed", garbled=True)
 
