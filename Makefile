@@ -57,7 +57,7 @@ ci:
 SIGNOFF_LEVELS := oau_slice oau_intake oau oau_eco
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, --release judges the release bars.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = check-floorplan xcheck scan-check bist-fault bist-fault-gates timing-flat timing-skew timing-slvt timing-macro port-budgets test-map-check unit-tests \
+OWN_CHECKS = check-floorplan xcheck scan-check bist-fault bist-fault-gates timing-flat timing-skew timing-slvt timing-macro port-budgets test-map-check first-flops unit-tests \
   $(ECO_OWN_CHECKS)
 .PHONY: signoff
 signoff:

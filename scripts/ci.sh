@@ -103,6 +103,8 @@ own_checks=(
   "xcheck:four-state reset check"
   "scan-check:scan shift through every chain"
   "test-map-check:test map matches the routed netlists"
+  "first-flops:register file outputs go straight to their first flops"
+  "timing-macro:register file paths and their derated setup and hold"
   "bist-fault:BIST against faulty macros"
   "bist-fault-gates:BIST against faulty macros on the final netlists"
   "check-floorplan-cases:floorplan check fails on its bad cases"
@@ -113,6 +115,7 @@ own_checks=(
   "timing-cases:timing checks fail on their bad cases"
   "port-budgets-cases:port budget check fails on its bad cases"
   "test-map-cases:test map check fails on its bad cases"
+  "first-flops-cases:first-flop check fails on its bad netlists"
   "handoff-cases:hand-off check and keep-out cut fail on their bad cases"
 )
 

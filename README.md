@@ -64,12 +64,12 @@ The ordered append unit (OAU) lets a GPU wave reserve space in an append buffer 
 
 ## Building and testing
 
-`make` synthesizes and lays out every level to GDS and writes every level's views. `make synth`, `make slice-final`, `make intake-final`, `make top-cts`, `make top-final`, `make views` and `make top-views` run parts of it. `make handoff` gathers each level's hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF and the constraints of every mode), the port budgets, the test map and the integration notes in `build/handoff`, and fails where a file is missing or empty. `make signoff` rebuilds everything and runs the sign-off command and the project's own checks on every level (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars). `make timing-checks` runs the project's own timing checks on the layouts as they stand (`doc/timing_checks.rst`), `make port-budgets` measures the partitions' port budgets against the routed top (`doc/budgets.rst`), `make bist-fault` and `make bist-fault-gates` run BIST against faulty macros, and `make unit-tests` runs the unit tests of every level's blocks (`doc/verification.rst`, section Unit tests). `make model` runs the protocol models (it needs Debian's `rumur` package).
+`make` synthesizes and lays out every level to GDS and writes every level's views. `make synth`, `make slice-final`, `make intake-final`, `make top-cts`, `make top-final`, `make views` and `make top-views` run parts of it. `make handoff` gathers each level's hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF and the constraints of every mode), the port budgets, the test map and the integration notes in `build/handoff`, and fails where a file is missing or empty. `make signoff` rebuilds everything and runs the sign-off command and the project's own checks on every level (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars). `make timing-checks` runs the project's own timing checks on the layouts as they stand (`doc/timing_checks.rst`), `make port-budgets` measures the partitions' port budgets against the routed top (`doc/budgets.rst`), `make bist-fault` and `make bist-fault-gates` run BIST against faulty macros, `make first-flops` checks that every register file output bit drives one flop's data pin and nothing else (Verification, section First flops after the register files), and `make unit-tests` runs the unit tests of every level's blocks (`doc/verification.rst`, section Unit tests). `make model` runs the protocol models (it needs Debian's `rumur` package).
 
 ECO 1 is made on the routed top of record, which `make` still rebuilds unchanged. `make eco-src` applies the patches in `eco/` to a copy of the sources, `make build/oau_eco/synth/oau.v` synthesizes the patched top, and `make eco-stage` runs the ECO's layout stage named by `ECO_LAYOUT_TARGET` into `build/oau_eco`. `make eco-checks` runs our own checks on the ECO's top with the partitions of record (flat timing, port skew, SLVT share, port budgets, floorplan and scan, test map, the reset check on the patched RTL, scan shift and BIST), `make eco-equiv` proves its final netlist against the patched RTL, `make eco-unit-top` runs the top's unit tests on the patched copy, and `make eco-test-map` writes `doc/test_map.rst` from it. `make handoff` hands over the ECO's top as the top level (`HANDOFF_TOP=build/oau` hands over the top of record instead). The map of release 1.0 stays in `doc/test_map_1_0.rst`, written and checked by `make test-map` and `make test-map-check`. The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command on the sources, bench, mutants and coverage of every level, and on the patched sources and bench of the ECO's top, beside the flow at full size, the ECO's layout stage, the equivalence check of every level's last netlist, the early sign-off of every placed level, sign-off's layout checks on every routed level and the ECO's top, the ECO's own checks and equivalence, the floorplan and scan check, the four-state reset check, the scan shift check, BIST against faulty macros and the unit tests of every level and of the ECO's top, checks the committed test map against the routed netlists, and shows each of the project's own checks failing on its bad input.
+It runs the sign-off command on the sources, bench, mutants and coverage of every level, and on the patched sources and bench of the ECO's top, beside the flow at full size, the ECO's layout stage, the equivalence check of every level's last netlist, the early sign-off of every placed level, sign-off's layout checks on every routed level and the ECO's top, the ECO's own checks and equivalence, the floorplan and scan check, the four-state reset check, the scan shift check, BIST against faulty macros, the first-flop check, the register file paths with their derated setup and hold, and the unit tests of every level and of the ECO's top, checks the committed test map against the routed netlists, and shows each of the project's own checks failing on its bad input.
 
 The sign-off command `signoff` (installed on the machine) is the project's sign-off: `signoff run signoff/LEVEL.toml` for LEVEL in `oau_slice`, `oau_intake` and `oau`, and `oau_eco` for the ECO's top. Only SIGNOFF PASS at every level is signed off. The tools that build the design are named in `tools/README.rst`.
