@@ -1,7 +1,7 @@
 Ordered append unit: interface
 ==============================
 
-The ordered append unit (OAU) gives a wave a byte offset in an append buffer and a ticket before the wave's data exists. The wave later sends its data as one record beat. Records are written into a reorder window as they arrive, in any order, and the window's lines are released to L2 in ticket order, so that every append buffer fills as one contiguous stream.
+The ordered append unit (OAU) gives a wave a byte offset in an append buffer and a ticket before the wave's data exists. The wave later sends its data as one record beat. Records are written into a reorder window as they arrive, in any order, and the window's lines leave for L2 in ticket order, so that every append buffer fills as one contiguous stream.
 
 This document specifies what is seen at the ports of ``oau`` and of its partitions, and the registers reached over the register ring. It is the reference for the testbench and the reference model. Bit fields are little-endian, bit 0 is the least significant, and byte ``b`` of a vector is bits ``8b+7`` to ``8b``.
 
@@ -63,7 +63,7 @@ The L2 link state is cleared in every ``clk`` cycle in which the core reset and 
 
 While a domain is in reset no port behind it accepts or offers a transfer. The core domain enters reset at the second rising ``clk`` edge after ``rst_n`` falls (the third when ``rst_n`` falls within a setup time of the first). From that edge until the first cycle of the core domain out of reset, ``rsv_req_ready``, ``rec_ready``, ``l2f_rsp_ready``, ``rsv_rsp_valid``, ``l2f_req_valid`` and ``l2w_valid`` are low. The top gates them with its own flop copies of the distributed reset, so they change only at clock edges. A transfer accepted before the domain enters reset is lost with the rest of the core state, except that ``l2w`` credits and fill tags keep counting as the link state rules above say. The ring domain enters reset likewise at the second rising ``ring_clk`` edge after ``ring_rst_n`` falls. From then until it leaves reset ``ring_out_valid`` is low and ``ring_in_valid`` is ignored.
 
-The core domain's first cycle out of reset comes within 8 ``clk`` cycles after ``rst_n`` rises. After power-on, ``rsv_req_ready``, ``rec_ready`` and ``l2f_rsp_ready`` rise together in that cycle, and a transfer offered in it is accepted as in any other cycle. After a core reset alone, ``rec_ready`` and ``l2f_rsp_ready`` rise in that cycle in the same way, but ``rsv_req_ready`` stays low until software clears ``CONTROL.reset_hold`` (see Reservation hold after a core reset). The ring domain's first cycle out of reset comes within 8 ``ring_clk`` cycles after ``ring_rst_n`` rises, and a frame whose first flit arrives in it is performed.
+The core domain's first cycle out of reset begins at the 8th rising ``clk`` edge after ``rst_n`` rises, at the latest. After power-on, ``rsv_req_ready``, ``rec_ready`` and ``l2f_rsp_ready`` rise together in that cycle, and a transfer offered in it is accepted as in any other cycle. After a core reset alone, ``rec_ready`` and ``l2f_rsp_ready`` rise in that cycle in the same way, but ``rsv_req_ready`` stays low until software clears ``CONTROL.reset_hold`` (see Reservation hold after a core reset). The ring domain's first cycle out of reset begins at the 8th rising ``ring_clk`` edge after ``ring_rst_n`` rises, at the latest, and a frame whose first flit arrives in it is performed.
 
 Reservation port
 ----------------
@@ -108,15 +108,15 @@ Outcome where requests meet:
 
 - Back-to-back reservations on one counter, both hits, are accepted one a cycle. The second gets the first's offset plus the first's size.
 - A hit behind a miss waits. Responses stay in request order, and no request is accepted while a miss is served.
-- A hit is answered within 5 cycles of its acceptance (acceptance in cycle ``n``, ``rsv_rsp_valid`` high in cycle ``n+5`` at the latest), when ``rsv_rsp_ready`` is high.
-- ``rsv_req_ready`` is low while 256 tickets are in flight (allocated and not yet released), during a miss, a flush or a BIST drain, while the response path is full, and while ``CONTROL.reset_hold`` is 1.
+- A hit is answered within 5 cycles of its acceptance (acceptance in cycle ``n``, ``rsv_rsp_valid`` high in cycle ``n+5`` at the latest), when ``rsv_rsp_ready`` is high in every cycle from its acceptance on.
+- ``rsv_req_ready`` is low while 256 tickets are in flight (allocated and not yet returned for reuse, ``RELEASE_STATUS`` tail minus head), during a miss, from the second cycle of a flush until it ends, during a BIST drain, while the response path is full, and while ``CONTROL.reset_hold`` is 1.
 
 Counter cache and the fill port
 -------------------------------
 
 The intake caches 32 counters in a CAM. A reservation whose counter is not cached (a miss) stalls the reservation pipeline. If every entry is valid, the least recently used entry is the victim and is written back first. The fill read is then sent with a new tag, and when its response arrives the counter is installed and the reservation is replayed as a hit.
 
-Each counter address must belong to one unit at a time. Software assigns an append buffer to one shader engine and flushes that unit over the ring before the buffer moves. L2 gives no exclusive ownership, so two units on one counter hand out the same offsets.
+Each counter address must belong to one unit at a time. Software assigns an append buffer to one shader engine and flushes that unit over the ring before the buffer moves. L2 gives no exclusive ownership, so two units on one counter hand out the same offsets. The append buffers of different counters must not overlap in L2. Two tickets whose byte ranges overlap meet on one L2 byte, and the outcome is left free.
 
 A counter in L2 is a 56-bit word:
 
@@ -133,7 +133,7 @@ A counter in L2 is a 56-bit word:
      - ``base``
      - The append buffer's base, in units of 2\ :sup:`30` bytes.
 
-The byte address of offset ``o`` is ``base * 2**30 + o``, 54 bits.
+The byte address of offset ``o`` is ``base * 2**30 + o``, 54 bits. Byte ``i`` of a reservation at offset ``o`` is at ``base * 2**30 + o + i``, modulo 2\ :sup:`54`, with no wrap at offset 2\ :sup:`32`.
 
 .. list-table:: ``l2f_req_data[95:0]``
    :header-rows: 1
@@ -173,9 +173,9 @@ The byte address of offset ``o`` is ``base * 2**30 + o``, 54 bits.
      - ``tag``
      - The tag of the read that this answers.
 
-L2 serves ``l2f_req`` in order, so a read that follows a write-back of the same counter returns the written value. A write-back gets no response. At most one read is outstanding. The tag is incremented for every read and is cleared only at power-on. A response is taken only when a read is outstanding and its tag equals that read's tag. Any other response is accepted, dropped and counted in ``STALE_FILL_COUNT``. ``l2f_rsp_ready`` is high whenever the core domain is out of reset.
+L2 serves ``l2f_req`` in order, so a read that follows a write-back of the same counter returns the written value. A write-back gets no response. At most one read is outstanding. The tag is incremented before each read, so the first read after power-on carries tag 1, and it is cleared only at power-on. A read that a core reset cuts off before it reaches ``l2f_req`` still takes its tag, so the tags on ``l2f_req`` may skip a value across a core reset. A response is taken only when a read is outstanding and its tag equals that read's tag. Any other response is accepted, dropped and counted in ``STALE_FILL_COUNT``. ``l2f_rsp_ready`` is high whenever the core domain is out of reset.
 
-A flush (``CONTROL.flush`` of the intake) stops reservations, writes back every valid counter and then invalidates it. A later miss on a flushed counter reads the flushed value. L2 makes a write-back visible to every later access to that counter, from any unit, once it has accepted it on ``l2f_req``. Software may move an append buffer to another unit once ``CONTROL.flush`` reads 0.
+A flush (``CONTROL.flush`` of the intake) stops reservations, writes back every valid counter and then invalidates it. It runs from the cycle after the intake performs the write that starts it. A reservation accepted in its first cycle is served before the write-backs start, so its advance is written back. The flush ends, and reservations reopen, once L2 has accepted its last write-back on ``l2f_req``. A later miss on a flushed counter reads the flushed value. L2 makes a write-back visible to every later access to that counter, from any unit, once it has accepted it on ``l2f_req``. Software may move an append buffer to another unit once ``CONTROL.flush`` reads 0.
 
 A core reset alone clears the counter cache, so offsets handed out since a counter's last write-back are lost with it. Software flushes before a planned core reset. After any other it rewrites the counter words of the buffers this unit owned, and withdraws reservations for them that were waiting on ``rsv_req`` across the reset. Both are done before it clears ``CONTROL.reset_hold``.
 
@@ -218,7 +218,7 @@ A record whose ticket is not awaiting a record (not in flight, already received,
 
 ``rec_ready`` is high when the core domain is out of reset, no BIST holds the port, and the record path has room. With ``LANES`` = 32 the path takes one beat a cycle. With ``LANES`` below 32 a beat takes ``ceil(32/LANES)`` cycles and ``rec_ready`` is low in between.
 
-The record path has a fixed latency (``REC_LATENCY`` = 7). A record accepted in cycle ``n`` is issued to the slices in cycle ``n+7`` and is in the slice macros at the end of cycle ``n+9``.
+The record path has a fixed latency (``REC_LATENCY`` = 7). With ``LANES`` = 32 a record accepted in cycle ``n`` is issued to the slices in cycle ``n+7`` and is in the slice macros at the end of cycle ``n+9``. With ``LANES`` below 32 the beat is written in two passes, issued in cycles ``n+7`` and ``n+8`` (a pass with no byte to write issues none), and the ticket is complete with the second.
 
 L2 line write port
 ------------------
@@ -247,13 +247,13 @@ L2 line write port
 Release rules:
 
 - Every reserved byte reaches L2 exactly once, in a line at the byte address that its reservation gave it, with its enable set. No byte that was not reserved has its enable set.
-- Tickets are released in ticket order. A ticket is released once it and every earlier in-flight ticket are complete. A line carries the bytes of one ticket, or of successive tickets when they fall in the same L2 line.
+- Tickets are released in ticket order, each only after it and every earlier ticket are complete. A ticket is released with the decision to send the line that carries its last bytes, which takes a credit, and a ticket of size zero when it is passed (L2 write stall count gives both cycles). A line carries the bytes of one ticket, or of successive tickets when they fall in the same L2 line.
 - The last line of a ticket is merged with the first line of the next ticket when both have the same line address and the next ticket is already complete. Otherwise it is sent alone. Merging never waits for a ticket that is not complete.
 - A line carries the bytes of at most 4 tickets (``MERGE_LIMIT``). When a fifth successive ticket falls in the same L2 line, the line is sent with the byte enables of its 4 tickets, and the fifth ticket starts a further line at the same address, sent with its own credit. A ticket of size zero ends the line before it, as it joins no line.
 - At most one line is sent a cycle, and only with a credit. A contiguous stream of 128-byte reservations leaves at one line a cycle at any alignment.
 - Tickets with a size of zero make no line.
 - A line is sent within 12 cycles of the last window write that contributes to it, without contention (credits available and every earlier ticket already released).
-- A ticket is returned for reuse (the head moves past it) only after both its window lines have been read.
+- A ticket is returned for reuse (the head moves past it) only after both its window lines have been read. The head may pass a ticket whose last line still waits for a credit, so a ticket can be returned for reuse before it is released.
 
 Register ring
 -------------
@@ -288,7 +288,7 @@ A frame is three consecutive flits with ``ring_in_valid`` high: a header, then d
      - Passed through unchanged.
    * - 10
      - ``error``
-     - Set with ``done`` when the access was not performed.
+     - Set with ``done`` when the access was not performed, and cleared when it was.
    * - 11
      - ``done``
      - Set by the stop that performed the frame.
@@ -303,7 +303,7 @@ A stop performs a frame whose ``stop`` equals its number and whose ``done`` is c
 
 A stop holds the frame it performs until the core-side access is finished, then sends it on with ``done`` set. Software keeps one frame in the ring at a time. If a second frame reaches a busy stop, it is forwarded unchanged and may leave ahead of the held frame. No frame is lost.
 
-``error`` is set when the address is not mapped at that stop, when the register is read-only and the frame is a write, or when the core domain is in reset at any time during the access. A frame that completes with ``error`` has had no effect. A write, and any frame answered with ``error``, returns its data flits unchanged. A frame passes a stop that does not perform it in 4 ``ring_clk`` cycles. After either reset the core side of a stop waits 31 ``clk`` cycles before it performs its first access, so that the other domain has left reset too. A frame that arrives meanwhile waits. Ring resets and core resets clear both halves of the stop's handshake, so an access is never performed twice, and a frame is either performed once, answered with ``error``, or lost with the ring reset that cleared it.
+``error`` is set when the address is not mapped at that stop, when the register is read-only and the frame is a write, or when the core domain is in reset at any time during the access. A frame that completes with ``error`` has had no effect. A write, and any frame answered with ``error``, returns its data flits unchanged. A frame passes a stop that does not perform it in 4 ``ring_clk`` cycles. ``ring_in`` and ``ring_out`` each add one ``ring_clk`` cycle, so a frame that no stop performs leaves ``ring_out`` 26 cycles after its header entered ``ring_in``. After either reset the core side of a stop waits 31 ``clk`` cycles before it performs its first access, so that the other domain has left reset too. A frame that arrives meanwhile waits. Ring resets and core resets clear both halves of the stop's handshake, so an access is never performed twice, and a frame is either performed once, answered with ``error``, or lost with the ring reset that cleared it.
 
 Registers
 ---------
@@ -332,7 +332,7 @@ Every counter is 32 bits, stops at its largest value, and is cleared by a write 
    * - 0x03
      - ``BIST_CYCLES``
      - RO
-     - Core cycles of the last BIST run, from the start of the controllers to the last controller's done.
+     - Core cycles of the last BIST run, from the start of the controllers to the last controller's done. Cleared by a core reset.
    * - 0x04
      - ``RELEASE_STATUS``
      - RO
@@ -360,7 +360,7 @@ Every counter is 32 bits, stops at its largest value, and is cleared by a write 
    * - 0x01
      - ``CONTROL``
      - RW
-     - [0] ``flush``: write 1 to start a flush. Reads 1 while the flush runs. [1] ``reset_hold``: set by a core reset alone, cleared at power-on and by a write with this bit set. Reads 1 while reservations are held (see Reservation hold after a core reset).
+     - [0] ``flush``: write 1 to start a flush. Reads 1 while the flush runs. A write of 1 while a flush runs is ignored. [1] ``reset_hold``: set by a core reset alone, cleared at power-on and by a write with this bit set. Reads 1 while reservations are held (see Reservation hold after a core reset).
    * - 0x02
      - ``STATUS``
      - RO
@@ -422,7 +422,7 @@ L2 write stall count
 Core cycle t is a stall cycle when both of these hold:
 
 - No credit is free. The credits that L2 has returned, counted from power-on with its grant of 8, are all spent on lines that have left or are on their way: 8 plus the cycles up to t-1 with ``l2w_credit`` high, minus the cycles up to t+5 with ``l2w_valid`` high, is zero.
-- The head ticket is complete. The head is the oldest ticket in flight that has not been released, and it is complete from cycle a+11 on, where a is the cycle in which its record was accepted on ``rec``.
+- The oldest unreleased ticket is complete. It is the oldest allocated ticket that has not been released, and it is complete from cycle a+11 on, where a is the cycle in which its record was accepted on ``rec``. This holds for ``LANES`` = 32. With ``LANES`` below 32 it is complete from cycle a+12 on.
 
 A ticket with bytes is released in the cycle after the decision to send its last line, and a line leaves on ``l2w_valid`` exactly 6 cycles after that decision. A ticket of size zero is released in the cycle after it is passed. It is passed in the first cycle in which it is complete, any size-zero ticket before it was passed in an earlier cycle, and the line with the last bytes of the tickets before it has been decided. Where that line carries ``MERGE_LIMIT`` tickets, the pass comes at the earliest in the cycle after its decision, and otherwise at the earliest in the cycle of the decision.
 
@@ -433,9 +433,9 @@ A core reset, alone or at power-on, clears the count, and no cycle before the co
 BIST
 ----
 
-A write of 1 to ``BIST_CTRL`` starts BIST. The unit first drops ``rsv_req_ready`` and keeps accepting records until every ticket in flight has been released and no fill or write-back is outstanding. It then drops ``rec_ready``, waits until the record path is empty, and starts the five BIST controllers together. Each runs a march test with a masked-write element through the write and read ports of all its macros in parallel. When every controller is done, the ports reopen (``rsv_req_ready`` still stays low while ``CONTROL.reset_hold`` is 1) and ``BIST_STATUS`` shows the result. A BIST run takes at most 20,000 core cycles from the start of the controllers.
+A write of 1 to ``BIST_CTRL`` starts BIST. The unit first drops ``rsv_req_ready`` and keeps accepting records until no ticket is in flight and no fill or write-back is outstanding. It then drops ``rec_ready``, waits until the record path is empty, and starts the five BIST controllers together. Each runs a march test with a masked-write element through the write and read ports of all its macros in parallel. When every controller is done, the ports reopen (``rsv_req_ready`` still stays low while ``CONTROL.reset_hold`` is 1) and ``BIST_STATUS`` shows the result. A BIST run takes at most 20,000 core cycles from the start of the controllers.
 
-A BIST start while a wave still holds a reservation waits for that wave's record. The window's contents after BIST are undefined. No state that traffic reads from the macros outlives a release, so traffic after BIST is correct.
+A BIST start while a wave still holds a reservation waits for that wave's record. The window's contents after BIST are undefined. Every descriptor, and every byte that a line enables, is written after its ticket is allocated, so traffic after BIST is correct.
 
 A core reset during BIST stops it and clears its status.
 
@@ -577,7 +577,7 @@ The partitions are hardened once each and placed by the top. All their ports are
    * - ``rel_head``
      - in
      - 9
-     - Oldest ticket not yet released, with a wrap bit. Tickets in flight are ``alloc_tail - rel_head``.
+     - Oldest ticket not yet returned for reuse, with a wrap bit. Tickets in flight are ``alloc_tail - rel_head``.
    * - ``hold_rsv``, ``hold_rec``
      - in
      - 1, 1
