@@ -203,7 +203,7 @@ Port budgets. The outside delay is taken from the period first:
 
 A shader input therefore goes straight into a flop at the pin, and a shader output leaves a flop at the pin. Between partitions, both ends are flops. We give each partition about 200 ps of the stage at a port (clock to output pin, or input pin to setup) and the top's wire and buffers the rest, about 280 ps. The partitions' port budgets are written into their constraints at RTL freeze from the routed top's delays (see Partition port budgets).
 
-Macro paths. The one Liberty view of the macro is typical (TT, 25 C), so sign-off derates it by 10%, and figures that rest on it are estimates. Its read takes 218 ps from ``rclk``, 240 ps derated, so a read path has 684 - 240 - 30 = 414 ps for the wire and the first flop's setup while keeping the 30 ps of slack that functional macro paths must keep. The macro's input setup is 50 ps, 55 ps derated, which leaves 684 - 55 - 30 = 599 ps for the input flop, the BIST multiplexer and the wire. Nothing stands between a macro output and its first flop.
+Macro paths. The one Liberty view of the macro is typical (TT, 25 C), so the constraints derate its delays and its setup and hold checks by 10%, and figures that rest on it are estimates. Its read takes 218 ps from ``rclk``, 240 ps derated, so a read path has 684 - 240 - 30 = 414 ps for the wire and the first flop's setup while keeping the 30 ps of slack that functional macro paths must keep. The macro's input setup is 50 ps, 55 ps derated, which leaves 684 - 55 - 30 = 599 ps for the input flop, the BIST multiplexer and the wire. Nothing stands between a macro output and its first flop.
 
 The functional hold repair puts delay cells on the macro input nets behind the test multiplexers, and the BIST paths share those nets. In the slice's routed layout (run route-7) 2,197 of the 2,304 macro input pins have one to three of them, about 150 ps at the slow corner on the median pin and 283 ps at most. A BIST path must therefore start close to its macros. The BIST controller keeps its macro input registers in copies, one for each group of macros that stand together, and each copy is placed beside its group:
 
@@ -219,7 +219,7 @@ Crossings between ``ring_clk`` and ``clk``, and the asynchronous resets, are bou
 Resets. ``rst_n`` (core) and ``ring_rst_n`` (ring) are asserted asynchronously. The top synchronizes each into its own domain and into the other, and sends every copy to every partition through the same number of pipeline flops (two), so that all partitions leave reset in the same cycle of each clock. Partitions take them as synchronous inputs, and only the synchronizers use reset flops. What each reset clears, and what the ports do around a reset, is in the interface specification, section Clocks and resets. Two rules from the protocol models bind them:
 
 - The ring copy of a core reset asserts within two ``ring_clk`` periods (8 ns) after ``rst_n`` falls. It must clear the ring half of every ring-to-core handshake before the core half performs again, or an access is performed twice. The core reset lasts at least 16 ``clk`` cycles (11.9 ns), and the core side of a ring stop then waits 31 more cycles before its first access, so the core half performs again at least 47 x 0.74 = 34.8 ns after ``rst_n`` falls.
-- Power-on is both resets asserted together, and it also clears the L2 link state (the ``l2w`` credit count, the fill tag and the write-back flag below). The L2 must reset its end of both links at the same time. Overlapping a core reset and a ring reset at any other time would clear the link state while L2 still holds lines and fill responses, so software never does it.
+- Power-on is both resets asserted together, and it also clears the L2 link state (the ``l2w`` credit count and the fill tag). The L2 must reset its end of both links at the same time. Overlapping a core reset and a ring reset at any other time would clear the link state while L2 still holds lines and fill responses, so software never does it.
 
 Floorplan
 ---------
@@ -376,7 +376,7 @@ Each macro is counted at 1.2 mW: 19.2 mW in a slice, 2.4 mW in the intake, 79.2 
 Test
 ----
 
-BIST. One controller in each partition runs a march test through the write and read ports of all its macros in parallel. The test is March C- over two data backgrounds (about 20 operations a word) followed by two masked-write elements (4 more), about 24 x 128 = 3,100 cycles at one operation a cycle. The top's BIST sequencer starts all five controllers and collects done and fail, both reached over the ring. The limit is 20,000 core cycles and the plan about 4,000. The BIST run prints the measured figure. A BIST start first drops ``rsv_req_ready`` only, keeps ``rec_ready`` up until every ticket in flight has been released and no fill is out, then drops ``rec_ready`` and runs (DR-09, DR-15).
+BIST. One controller in each partition runs a march test through the write and read ports of all its macros in parallel. The test is March C- over two data backgrounds (about 20 operations a word) followed by two masked-write elements (4 more), about 24 x 128 = 3,100 cycles at one operation a cycle. The top's BIST sequencer starts all five controllers and collects done and fail, both reached over the ring. The limit is 20,000 core cycles and the plan about 4,000. The BIST run prints the measured figure. A BIST start first drops ``rsv_req_ready`` only, keeps ``rec_ready`` up until no ticket is in flight and no fill or write-back is out, then drops ``rec_ready`` and runs (DR-09, DR-15).
 
 The march data and masks repeat every two bits, so a copy of the macro input registers holds the 7-bit address, the two enables and two bits each of data and mask (13 flops), and each of the 64 data and mask pins of a macro takes one of those bits after the flop. The copies add no cycle. A read is compared two cycles after it is issued, from a read enable and an expected pair that the compare pipeline keeps for itself.
 
@@ -447,8 +447,9 @@ The model has three counters, two entries, sizes 0 to 2 with values modulo 3, th
 What the models found
 ~~~~~~~~~~~~~~~~~~~~~
 
-- A flush that ends once its write-backs are sent does not make a counter safe to move. The write-back can still sit in L2's queue when the other unit reads the counter (broken variant ``flush-without-read``). We decided that a flush ends with a fill read behind its write-backs and finishes on that read's response. Since L2 serves ``l2f`` in order, the response shows that L2 has performed every earlier write-back. The unit keeps a write-back flag, set by each write-back and cleared by a matching fill response, as L2 link state, so that it survives a core reset. A flush issues the final read only when the flag is set. This changes the interface specification, section Counter cache and the fill port.
-- A core reset loses every counter value held in the CAM since its last write-back. Software must rewrite the counter words of the buffers that the unit held before they are used again, and only after a flush (with its final read) has shown that no older write-back is left in L2. A reservation held on ``rsv_req`` across the reset for such a counter must be withdrawn. The model's software does this.
+- A flush that ends once its write-backs are sent does not make a counter safe to move if L2 can hold an accepted write-back that other units do not yet see. The model's L2 holds accepted requests in a queue, so a write-back can still wait there when the counter moves to the other unit (broken variant ``flush-without-read``). The interface specification rules this out, because L2 must make a write-back that it has accepted on ``l2f_req`` visible to every later access from any unit (section Counter cache and the fill port, and the integration notes, section L2 requirements). The design's flush therefore ends once L2 has accepted its last write-back. The top reports each request accepted on ``l2f_req`` back to the intake, which counts the requests not yet accepted, and the end of the flush, the fall of ``STATUS[16]`` and the reopening of reservations wait for that count to reach zero. The L2 link state is the ``l2w`` credit count and the fill tag.
+- The message model's flush differs from the design's, since its L2 keeps no such rule. It ends on the response of a fill read sent behind its write-backs, which shows that L2 has performed them, because L2 serves ``l2f`` in order. It sends that read only while a write-back flag is set, which each write-back sets, a matching fill response clears and only power-on resets. The design has neither the read nor the flag.
+- A core reset loses every counter value held in the CAM since its last write-back. Software must rewrite the counter words of the buffers that the unit held before they are used again, and withdraw any reservation for such a counter that was held on ``rsv_req`` across the reset. In the design a write-back that L2 accepted before the reset is already visible, and one that the reset cut off in the fill path never reaches L2, so the rewrite needs no flush after the reset. The model's software does both, and rewrites only after a flush that followed the reset has ended, because the model's L2 may still hold an older write-back.
 - A late record (a duplicate, or one from before a core reset) is dropped only while its ticket number has not been handed out again. Once it has, the record is taken for the new reservation and the new wave's own record is dropped as a duplicate. The unit cannot tell them apart. Duplicates must reach the unit before 256 more reservations. After a core reset the ticket numbers restart at 0, so the first reservation after it reissues the number of any old ticket (DR-18). Reservations are therefore held after a core reset alone until software clears ``CONTROL.reset_hold``, which it does once no wave holds an old ticket or record. Power-on clears the hold, because no shader survives it. The message model's software clears the hold only then, and without the hold (broken variant ``reservations-open-after-reset``) it takes a record held on ``rec`` across the reset for the reissued ticket 0.
 - Fill tags must outnumber the reads that L2 can hold at once. Each abandoned read needs a core reset, so 8-bit tags are ample. With one tag value the stale response is installed (``narrow-tag``).
 - The ring rule stated under Clocks, resets and modes is needed. Without it a frame is performed twice (``ring-half-kept``).
@@ -471,6 +472,6 @@ What they leave out
 - Timing: ``REC_LATENCY``, the read-after-write spacing in the slices, the find-first, the 5-cycle and 12-cycle bounds and the credit loop. A record's acceptance is one step, the BIST run is one step, and reservation responses are taken at once.
 - The ring carries only flush and BIST start frames, with no register side effects. Frames passing a stop are not modelled. Software's write that clears ``CONTROL.reset_hold`` is one step, not a ring frame.
 - The other unit is abstract, and overlapping core and ring resets outside power-on are not modelled (software never does it).
-- The reservation model has no resets, no ticket allocation or ticket stall and no BIST hold, and follows the plan's stage split (the entry written at the add). A split that writes the entry a stage later is not modelled.
+- The reservation model has no resets, no ticket allocation or ticket stall and no BIST hold, and follows the plan's stage split (the entry written at the add). A split that writes the entry a stage later is not modelled. Its ``rsv_req_ready`` falls in the cycle of a flush command, while the design's is a register and falls a cycle later, so the design's flush also waits until ready is low and serves a request accepted in its first cycle before its write-backs.
 
 Counterexamples become testbench cases. Each broken variant's trace is in ``build/model/fault-NAME/verifier.log`` after ``make model``.
