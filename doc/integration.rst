@@ -219,9 +219,9 @@ Resets
 
 ``rst_n`` (core) and ``ring_rst_n`` (ring) are active low and may be asserted asynchronously. Each is held low for at least 16 cycles of its own clock, with both clocks running. The block synchronizes each into both clock domains and releases it there. What each reset clears, and what the ports do around it, is specified in the interface specification (section Clocks and resets).
 
-- Power-on is both resets asserted together. It also clears the L2 link state (the ``l2w`` credit count and the fill tag), so L2 must reset its end of both links at the same time. The core domain's first cycle out of reset comes within 8 ``clk`` cycles after ``rst_n`` rises, and ``rsv_req_ready``, ``rec_ready`` and ``l2f_rsp_ready`` rise together in it.
+- Power-on is both resets asserted together. It also clears the L2 link state (the ``l2w`` credit count and the fill tag), so L2 must reset its end of both links at the same time. The core domain's first cycle out of reset begins at the 8th rising ``clk`` edge after ``rst_n`` rises, at the latest, and ``rsv_req_ready``, ``rec_ready`` and ``l2f_rsp_ready`` rise together in it.
 - A core reset alone clears the core state and keeps the link state and the ring. It sets ``CONTROL.reset_hold`` of the intake, and ``rsv_req_ready`` stays low until software clears it (interface specification, section Reservation hold after a core reset). Software flushes the counters over the ring before a planned core reset.
-- A ring reset alone clears the ring stops and any frame in the ring and keeps the core state. The ring domain's first cycle out of reset comes within 8 ``ring_clk`` cycles after ``ring_rst_n`` rises.
+- A ring reset alone clears the ring stops and any frame in the ring and keeps the core state. The ring domain's first cycle out of reset begins at the 8th rising ``ring_clk`` edge after ``ring_rst_n`` rises, at the latest.
 
 After either reset the core side of every ring stop waits 31 ``clk`` cycles before its first access. A core reset and a ring reset must overlap only at power-on, because an overlap clears the link state while L2 still holds lines and fill responses.
 
@@ -237,7 +237,7 @@ BIST
 
 The five BIST controllers, one in each partition, and the 66 macros that they test are listed by instance in the test map. The procedure over the ring:
 
-#. Write 1 to ``BIST_CTRL`` (stop 0, address 0x01). The block first closes ``rsv_req_ready`` and accepts records until every ticket in flight has been released and no fill or write-back is outstanding. It then closes ``rec_ready``, waits until the record path is empty, and starts all five controllers together.
+#. Write 1 to ``BIST_CTRL`` (stop 0, address 0x01). The block first closes ``rsv_req_ready`` and accepts records until no ticket is in flight and no fill or write-back is outstanding. It then closes ``rec_ready``, waits until the record path is empty, and starts all five controllers together.
 #. Poll ``BIST_CTRL``, which reads 1 from the start until the ports reopen, or the done bit of ``BIST_STATUS``.
 #. Read ``BIST_STATUS`` (stop 0, address 0x02), which holds done, fail, and a fail bit for each partition. The failing macro is read from ``BIST_STATUS`` of the partition's own stop (address 0x0A of intake stop 1, and address 0x01 of slice stops 2 to 5). ``BIST_CYCLES`` (stop 0, address 0x03) gives the core cycles of the run.
 

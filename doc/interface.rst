@@ -364,7 +364,7 @@ Every counter is 32 bits, stops at its largest value, and is cleared by a write 
    * - 0x02
      - ``STATUS``
      - RO
-     - [8:0] tail, [16] a fill or write-back is outstanding, [17] a flush runs
+     - [8:0] tail, [16] a miss is served (from its victim choice to its install), or a request has not yet been accepted on ``l2f_req``, [17] a flush runs
    * - 0x03
      - ``DROP_COUNT``
      - RW
