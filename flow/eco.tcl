@@ -98,8 +98,54 @@ if {$repaired} {
 }
 
 # ROUTING RULES
+# Where the router leaves violations, they stood at a partition's pins on
+# its last M5 track, and routing the two nets again only moved them to the
+# next pin. Every net with wires near a violation is routed again from its
+# guides, which gives the router room to take another track.
+proc violation_boxes {} {
+    set boxes {}
+    foreach category [[ord::get_db_block] getMarkerCategories] {
+        if {[$category getName] ne "DRC"} continue
+        foreach kind [$category getMarkerCategories] {
+            foreach marker [$kind getMarkers] {
+                set box [$marker getBBox]
+                lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return $boxes
+}
+
+proc unroute_near {boxes reach} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set wire_box [$wire getBBox]
+        foreach box $boxes {
+            lassign $box x1 y1 x2 y2
+            if {[$wire_box xMin] <= $x2 + $reach && [$wire_box xMax] >= $x1 - $reach
+                && [$wire_box yMin] <= $y2 + $reach && [$wire_box yMax] >= $y1 - $reach} {
+                odb::dbWire_destroy $wire
+                incr count
+                break
+            }
+        }
+    }
+    return $count
+}
+
 if {$repaired || [dict get $before rules] > 0} {
     detailed_route -output_drc $layout_dir/$eco_output.drc.rpt -droute_end_iter $route_iterations -verbose 1
+    set reach [ord::microns_to_dbu $reroute_reach]
+    for {set round 1} {$round <= $reroute_rounds} {incr round} {
+        set boxes [violation_boxes]
+        if {[llength $boxes] == 0} break
+        set nets [unroute_near $boxes $reach]
+        puts "eco $eco_mode: round $round routes $nets nets again around [llength $boxes] rule violations"
+        detailed_route -output_drc $layout_dir/$eco_output.drc.rpt -droute_end_iter $route_iterations -verbose 1
+    }
 }
 
 # Saved before a last extraction, which drops the router's patches.

@@ -61,6 +61,8 @@ set eco_trim_below $setup_margin         ;# ps of setup slack that makes a path'
 set min_clock_layer M4
 set layer_adjustments {}
 set route_iterations 64
+set reroute_reach 1.5                   ;# um around a rule violation whose nets the ECO routes again
+set reroute_rounds 4
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set pin_access_keep_out 0.05            ;# um of M5 closed beside the register files' pin columns
 
