@@ -289,7 +289,7 @@ handoff-cases:
 # record; test-map-check fails where the committed file differs from them.
 # Neither rebuilds a layout.
 TEST_MAP_COMMAND := scripts/test_map.py $(foreach lef,$(CELL_LEFS),--lef $(lef)) $(foreach part,$(PARTITIONS),--partition $(part))
-TEST_MAP := $(TEST_MAP_COMMAND) --title 'Test map of release 1.2' --release 1.2
+TEST_MAP := $(TEST_MAP_COMMAND) --title 'Test map' --release 1.2
 TEST_MAP_DOC := doc/test_map.rst
 .PHONY: test-map test-map-check test-map-cases
 test-map:
