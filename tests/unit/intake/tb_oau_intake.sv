@@ -50,6 +50,8 @@ module tb_oau_intake;
   logic                   fill_req_valid;
   logic [95:0]            fill_req_data;
   logic                   fill_req_ready = 1'b0;
+  logic                   fill_req_taken;
+  logic [1:0]             fill_taken_stages = '0;
   logic                   fill_rsp_valid = 1'b0;
   logic [63:0]            fill_rsp_data = '0;
   logic                   fill_rsp_ready;
@@ -102,6 +104,7 @@ module tb_oau_intake;
     .fill_req_valid(fill_req_valid),
     .fill_req_data(fill_req_data),
     .fill_req_ready(fill_req_ready),
+    .fill_req_taken(fill_req_taken),
     .fill_rsp_valid(fill_rsp_valid),
     .fill_rsp_data(fill_rsp_data),
     .fill_rsp_ready(fill_rsp_ready),
@@ -532,6 +535,15 @@ module tb_oau_intake;
       completed[cmp_ticket] = 1'b1;
     end
   endtask
+
+  // TOP'S FILL PATH
+  // L2 takes requests at the intake's own port here. The top reports each one back through
+  // its two register stages, so the report comes two cycles after the transfer.
+  always @(posedge clk) begin
+    fill_taken_stages <= {fill_taken_stages[0], fill_req_valid && fill_req_ready};
+  end
+
+  assign fill_req_taken = fill_taken_stages[1];
 
   // EVERY CORE CYCLE: MONITORS, MODELS AND DRIVERS
   always @(negedge clk) begin
