@@ -344,7 +344,7 @@ Every counter is 32 bits, stops at its largest value, and is cleared by a write 
    * - 0x06
      - ``L2W_STALL_COUNT``
      - RW
-     - Core cycles in which the oldest unreleased ticket is complete and no ``l2w`` credit is free (see L2 write stall count). Added by ECO 1 in release 1.1.
+     - Core cycles in which the oldest unreleased ticket is complete and no ``l2w`` credit is free (see L2 write stall count).
 
 .. list-table:: Intake (stop 1)
    :header-rows: 1
@@ -417,7 +417,7 @@ Every counter is 32 bits, stops at its largest value, and is cleared by a write 
 L2 write stall count
 --------------------
 
-``L2W_STALL_COUNT`` at stop 0 counts the core cycles in which the oldest unreleased ticket is complete but no ``l2w`` credit is free to release it. A ticket of size zero counts like any other. It comes with ECO 1 (release 1.1) and changes no functional port. The ECO lengthens two scan chains, one of which changes polarity (see the test map). The count follows from the port traffic alone, as below.
+``L2W_STALL_COUNT`` at stop 0 counts the core cycles in which the oldest unreleased ticket is complete but no ``l2w`` credit is free to release it. A ticket of size zero counts like any other. The count follows from the port traffic alone, as below.
 
 Core cycle t is a stall cycle when both of these hold:
 

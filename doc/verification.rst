@@ -73,7 +73,7 @@ Each run is selected by ``+test=NAME``. ``ring_clk`` runs at 4.0 ns with a phase
      - Two parts, which ``+test=flush_race`` and ``+test=flush_slow_l2`` also run alone. First, 181 flushes over the ring against a request on ``rsv_req`` in every cycle on six cached counters, most of them on one, with ``rsv_rsp_ready`` high at random half the time, in one cycle of six, or at random 15% of the time, and the ring write moved by 0 to 12 cycles from one flush to the next, so that some reservation is accepted in a flush's first cycle. Each write-back must carry every reservation accepted on its counter so far, each counter reserved before the flush write must be written back before ``CONTROL.flush`` reads 0, and no offset of a counter is handed out twice across the flushes. After a last flush with the port idle, L2 must hold each counter's start plus the sizes answered on it. The cache reference's check of the ``l2f`` requests and the hit latency are left out in this part. Second, six flushes of an idle unit with 8 to 32 counters cached and L2 taking ``l2f_req`` in one cycle of 1, 2, 4, 50 or 200 at random, with ``CONTROL`` and ``STATUS`` read back to back, or ``STATUS`` alone. ``CONTROL.flush`` and ``STATUS[17]`` must read 1 until L2 has accepted the flush's last write-back, ``STATUS[16]`` must read 1 in a read during which a write-back waits on ``l2f_req`` throughout, and ``rsv_req_ready`` must stay low from the first accepted write-back to the last, with a reservation waiting in five of the six.
      - Counter cache, flush
    * - ``l2w_stall``
-     - Release 1.1 only (the ECO's patched testbench). About 5,000 cycles with L2 withholding credits at random and records out of order, size-zero tickets at the head behind lines of 4 and of 3 tickets, two complete tickets in a line left open for a third whose record is held, a clearing write during a stall, a core reset alone and a ring reset alone in mid-traffic (the second during a stall), and a read in the first access after each reset. ``L2W_STALL_COUNT`` is compared with the scoreboard's count from the port traffic, exactly where the count stands still over the read's frame and otherwise within the counts at the frame's send and answer. Every other run also checks the count after each drain.
+     - About 5,000 cycles with L2 withholding credits at random and records out of order, size-zero tickets at the head behind lines of 4 and of 3 tickets, two complete tickets in a line left open for a third whose record is held, a clearing write during a stall, a core reset alone and a ring reset alone in mid-traffic (the second during a stall), and a read in the first access after each reset. ``L2W_STALL_COUNT`` is compared with the scoreboard's count from the port traffic, exactly where the count stands still over the read's frame and otherwise within the counts at the frame's send and answer. Every other run also checks the count after each drain.
      - ``L2W_STALL_COUNT``
 
 The exact cycle of a clearing write against a counted cycle, and the count's saturation (by forcing the count register), are checked by the unit test of the top registers, which drives the stall flag and the register port cycle by cycle.
@@ -245,16 +245,16 @@ Reference model and directed cases
 Unit tests
 ----------
 
-Each level's blocks have unit tests under ``tests/unit``, built with the RTL's own assertions on, each run by a script that exits nonzero on any miss. ``make unit-tests`` runs them all and ``make eco-unit-top`` runs the top's on ECO 1's patched copy, and both are among the own checks of ``make signoff`` and the steps of CI:
+Each level's blocks have unit tests under ``tests/unit``, built with the RTL's own assertions on, each run by a script that exits nonzero on any miss. ``make unit-tests`` runs them all, among the own checks of ``make signoff`` and the steps of CI:
 
 - ``common``: the ring stop and BIST on a good register file model and on faulty ones. Each fault is found in its macro, and the same faulty model without an expected failure must fail the test.
 - ``intake``: the intake partition at its ports, and the event counter. The script has no fault case of its own.
 - ``slice``: the slice's own testbench (also its sign-off bench) on the good model and with a stuck bit, and the slice's reset.
-- ``top``: the release path in every scenario (the ``stall`` scenario on the patched copy), the skid buffer, the BIST sequencer, the reset tree, the top registers (on the patched copy) and a smoke run of the top. Fault cases on the driver side and mutants of the RTL must each be reported, among them on the patched copy the stall flag one register late and four mutants of the stall flag that the top-level testbench catches.
+- ``top``: the release path in every scenario, the skid buffer, the BIST sequencer, the reset tree, the top registers and a smoke run of the top. Fault cases on the driver side and mutants of the RTL must each be reported, among them the stall flag one register late and four mutants of the stall flag that the top-level testbench catches.
 
-The top's script took 241 s and the whole of ``make unit-tests`` 369 s on this machine, and ``make eco-unit-top`` 530 s with the patched copy made first. Every script runs seed 1 unless given another.
+The top's script took 508 s on this machine (commit b711b01). Every script runs seed 1 unless given another.
 
-We ran the release path's unit test by hand on the patched copy with 14 seeds (1 to 11, 42, 1234 and 99991). Every scenario, the ``stall`` scenario included, passed at every seed, and every fault case was reported at every seed but one: the ``data`` fault was not reported at seed 3, in the patched copy and in the test of record alike. The fault flips bytes at fixed places in the first read that carries data, whichever bytes that read's ticket holds; we have not traced which bytes the read holds at that seed. It is a listed weakness of the fault case, not a miss of the design, and the script runs seed 1, at which the fault is reported. At seeds 2, 7, 11, 42, 1234 and 99991 the stall flag one register late and the mutants of the top registers were each reported as well.
+We ran the release path's unit test by hand with 14 seeds (1 to 11, 42, 1234 and 99991). Every scenario, the ``stall`` scenario included, passed at every seed, and every fault case was reported at every seed but one: the ``data`` fault was not reported at seed 3, with and without the stall flag. The fault flips bytes at fixed places in the first read that carries data, whichever bytes that read's ticket holds; we have not traced which bytes the read holds at that seed. It is a listed weakness of the fault case, not a miss of the design, and the script runs seed 1, at which the fault is reported. At seeds 2, 7, 11, 42, 1234 and 99991 the stall flag one register late and the mutants of the top registers were each reported as well.
 
 Mutants
 -------
