@@ -538,6 +538,10 @@ The partitions are hardened once each and placed by the top. All their ports are
      - out, out, in
      - 1, 96, 1
      - Fill and write-back requests, as ``l2f_req``.
+   * - ``fill_req_taken``
+     - in
+     - 1
+     - High for one cycle for each request that L2 has accepted on ``l2f_req``, a few cycles after it. The intake counts its requests not yet accepted, and a flush ends only when none is left.
    * - ``fill_rsp_valid``, ``fill_rsp_data``, ``fill_rsp_ready``
      - in, in, out
      - 1, 64, 1
