@@ -914,21 +914,85 @@ The merge bar is not reached: the top's final setup is +5.0 ps against +14.3 ps 
 
 After three attempts (the rule's split in budgets-3, the top's side held in the flow in budgets-4, a hold budget and the ring split in budgets-5) the 18 groups stay open. What limits them is the same in each: while any budget end is out of the top's repairs' reach, those repairs give up the top's own setup for it, and one SDC value cannot bound an output pin at both corners' insertion. The next step is a slow-corner scene for the output bounds, and the ring split of budgets-5 with the intake laid out again.
 
-On the top of record
---------------------
+Budgets-6
+---------
 
-The top of record builds its scan enable trunk again on the global routes
-(run se-3). ``make port-budgets`` in signoff-11 reads it with 17 groups
-listed. The slice's read command inputs now keep their budget (the top
-takes 382.9 ps against 390 ps), and the other 17 groups miss as in
-budgets-3. The top's side of those groups moved by -22.8 ps to +8.3 ps
-against budgets-3 (the slice's ring scan inputs most, the intake's BIST,
-hold and reset inputs the other way), and the pending list keeps the
-figures of budgets-3.
+Every level was laid out anew for release 1.2 (build-1, at code commit b711b01), with the slice's first flops loading in every cycle, the intake's new input ``fill_req_taken`` and the top's two registers that drive it. Run budgets-6 is ``make port-budgets`` on that layout. Of its 31 groups, 15 fail the check because the top takes more than the written budget, and every one of them keeps slack at the top's pins and own slack in the partition:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 36
+
+   * - Group
+     - Budget (ps)
+     - Top (ps)
+     - At the rule's proposal
+   * - Intake shader inputs
+     - 460
+     - 476.5
+     - 480: the intake must gain 17 ps
+   * - Intake shader response ready input
+     - 430
+     - 448.0
+     - 450: the intake must gain 6 ps
+   * - Intake east-bound inputs
+     - 400
+     - 443.6
+     - 450: the intake must gain 25 ps
+   * - Intake fill response ready output
+     - 330
+     - 362.2
+     - 370: the intake keeps 112 ps
+   * - Intake descriptors outputs
+     - 330
+     - 338.8
+     - 340: the intake keeps 93 ps
+   * - Intake ring outputs
+     - 310
+     - 361.9
+     - 370: the intake keeps 3,368 ps
+   * - Slice release data outputs
+     - 220
+     - 232.7
+     - 240: the slice keeps 57 ps
+   * - Slice ring inputs
+     - 350
+     - 392.8
+     - 400: the slice keeps 153 ps
+   * - Slice ring outputs
+     - 530
+     - 645.8
+     - 650: the slice keeps 3,134 ps
+   * - Intake scan inputs (``clk``), shift
+     - 340
+     - 357.0
+     - 360
+   * - Intake scan outputs (``ring_clk``), shift
+     - 330
+     - 343.7
+     - 350
+   * - Slice scan inputs (``clk``), shift
+     - 700
+     - 731.2
+     - 740
+   * - Slice scan outputs (``clk``), shift
+     - 700
+     - 743.5
+     - 750
+   * - Slice scan inputs (``ring_clk``), shift
+     - 650
+     - 677.7
+     - 680
+   * - Slice scan outputs (``ring_clk``), shift
+     - 710
+     - 738.1
+     - 740
+
+Against budgets-3, the intake's BIST hold and reset inputs, its BIST and idle outputs and its BIST start input now hold, and the slices' ring outputs miss: ``u_slice3/ring_out_valid`` runs 645.8 ps at the top to the ring's output register, on a 4 ns clock. The new port ``fill_req_taken`` falls in the intake's east-bound inputs, which ``fill_req_ready`` still sets. The pending list holds the 15 groups with these figures. ``make port-budgets`` in signoff-15, on the same layout after the ECO stage routed the nets around six rule violations again, reads every group within 2 ps of them:
 
 ::
 
-    port_budgets: PASS, 31 groups with 17 listed miss(es)
+    port_budgets: PASS, 31 groups with 15 listed miss(es)
 
 Not measured
 ------------

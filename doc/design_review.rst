@@ -26,7 +26,7 @@ Reviewers who had no part in the plan were given only the requirements and the p
      - Two units miss on one counter, both fill 0 and both hand out offset 0. L2 gives no exclusive ownership.
      - moderate
      - A counter belongs to one unit at a time, assigned by software and moved only after a flush. The flush writes back and invalidates every valid counter, and ``CONTROL.flush`` reads 0 only once the last write-back has been accepted on ``l2f_req``, after which L2 shows the flushed value to any unit.
-     - test=reservations (flush, later misses read the flushed values), message model (ownership)
+     - test=reservations (flush, later misses read the flushed values), test=flush (a reservation in the flush's first cycle, L2 slow to accept the write-backs), message model (ownership)
    * - DR-04
      - With line-interleaved slices the release bus was 1,024 bits a slice whatever ``LANES`` was, so the lane fallback did not relieve the slices' east edge.
      - moderate
@@ -106,7 +106,7 @@ Reviewers who had no part in the plan were given only the requirements and the p
      - A flush left counters valid, so a buffer that came back to a unit after another unit had advanced it reused old offsets, and nothing said when a flush was complete.
      - serious
      - A flush writes back and invalidates every valid counter, and ``CONTROL.flush`` reads 0 only once L2 has accepted the last write-back.
-     - test=reservations (flush, later misses read the flushed values), message model (ownership)
+     - test=reservations (flush, later misses read the flushed values), test=flush (a reservation in the flush's first cycle, L2 slow to accept the write-backs), message model (ownership)
    * - DR-20
      - Tickets of a few bytes each that fall in one L2 line merge one after the other. When the first record arrives last, its data waits in the accumulator while the slices read one ticket a cycle, about 39 cycles against the 12-cycle bound.
      - moderate

@@ -3,14 +3,12 @@ Integration notes
 
 The ordered append unit is delivered as one hard block, ``oau``, with its five partitions (``u_intake`` and ``u_slice0`` to ``u_slice3``) already placed inside it. The ports and registers are specified in the interface specification (Ordered append unit: interface), and the floorplan, clocking and budgets are derived in the plan (Ordered append unit: plan).
 
-These notes describe release 1.1. Its hand-off is made by a clean build of every level and of ECO 1, followed by the sign-off command on the slice, the intake, the top of record and the ECO's top under the release bars and by our own checks (``make signoff SIGNOFF_FLAGS=--release``; the run and its commit are recorded in the run record Release 1.1). The figures below are those of run signoff-12, the same command at commit 473ca5e, in which every configuration gave SIGNOFF PASS. The partitions' layouts are byte for byte those of release 1.0 (signoff-10, at commit 41c0748), and the top of record those of signoff-11, whose top differs from release 1.0 only in its scan enable tree (run se-3). Every figure names its run, and where a figure is read from a hand-off file, the file is named.
+These notes describe release 1.2. Its hand-off is made by a clean build of every level, followed by the sign-off command on the slice, the intake and the top and by our own checks (``make signoff``). The figures below are those of run signoff-15, that command at commit 24a826e with the sign-off record renewed, in which every level gave SIGNOFF PASS (run record Flush, first flops and macro check derate). Every figure names its run, and where a figure is read from a hand-off file, the file is named.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of every level into ``build/handoff``, one folder a level (``oau``, ``oau_intake``, ``oau_slice``), and ends with a check that lists every expected file that is missing or empty (none of the 57 in signoff-12). The top's abstract is the flow's with the thermal monitor's keep-out cut out of it (see Thermal monitor keep-out).
-
-From release 1.1 the ``oau`` folder holds the top made by ECO 1 on the routed top of release 1.0, with the partitions of release 1.0 unchanged. Its sign-off holds its ports, pins, outline, placement and clock tree to those of release 1.0. The top of release 1.0 is not handed over beside it, so that one hand-off never holds two tops of one name. The test map describes the top handed over, and the map of release 1.0 is kept as Test map of release 1.0. A figure of the top in these notes is that of the top handed over, after ECO 1, unless it names the top of record.
+``make handoff`` writes the views of every level into ``build/handoff``, one folder a level (``oau``, ``oau_intake``, ``oau_slice``), and ends with a check that lists every expected file that is missing or empty (none of the 57 in signoff-15). The top's abstract is the flow's with the thermal monitor's keep-out cut out of it (see Thermal monitor keep-out).
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +33,7 @@ Beside the level folders stand the notes on the partitions' port budgets (Partit
 Outline and pins
 ----------------
 
-The block is a rectangle of 353.088 x 252.288 um (1.40:1, east-west), the ``SIZE`` of ``oau.lef``. Its signal pins are on three edges, and the north edge has none. Positions below are measured from the southwest corner along the edge, read from ``oau.lef`` of signoff-12. ECO 1 keeps every pin of the top of record, as its sign-off checks.
+The block is a rectangle of 353.088 x 252.288 um (1.40:1, east-west), the ``SIZE`` of ``oau.lef``. Its signal pins are on three edges, and the north edge has none. Positions below are measured from the southwest corner along the edge, read from ``oau.lef`` of signoff-15 (pin centres). Every level was laid out anew for this release, so the shader, fill response and reset pins stand elsewhere than in release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -49,12 +47,12 @@ The block is a rectangle of 353.088 x 252.288 um (1.40:1, east-west), the ``SIZE
      - ``rsv_*``
      - 148
      - M4, M6
-     - 58.7 to 119.6 um
+     - 79.6 to 126.7 um
    * - West
      - ``rec_*``
      - 1,122
      - M4, M6
-     - 36.1 to 234.9 um
+     - 46.1 to 232.0 um
    * - East
      - ``l2f_req_*``
      - 98
@@ -64,7 +62,7 @@ The block is a rectangle of 353.088 x 252.288 um (1.40:1, east-west), the ``SIZE
      - ``l2f_rsp_*``
      - 66
      - M4, M6
-     - 184.1 to 191.8 um
+     - 186.3 to 198.5 um
    * - East
      - ``l2w_*``
      - 1,202
@@ -74,7 +72,7 @@ The block is a rectangle of 353.088 x 252.288 um (1.40:1, east-west), the ``SIZE
      - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``
      - 4
      - M5, M7
-     - ``clk`` at 124.6 um, ``ring_clk`` at 22.8 um, ``rst_n`` and ``ring_rst_n`` at 93.4 and 93.5 um
+     - ``clk`` at 124.6 um, ``ring_clk`` at 22.8 um, ``rst_n`` and ``ring_rst_n`` at 29.8 and 31.6 um
    * - South
      - ``ring_in_*``, ``ring_out_*``
      - 34
@@ -93,9 +91,9 @@ Thermal monitor keep-out
 
 The chip's thermal monitor sits in a 30 x 30 um keep-out from (126.235, 123.758) to (156.235, 153.758) um, which centres it at 40.0% across and 55.0% up from the block's southwest corner (the top's placement and routing blockages, ``BLOCKAGES`` of the top's routed DEF). No cell is placed there and nothing is routed on M1 to M6. Its lower 9.3 um fall in the channel between ``u_slice1`` and ``u_slice2``. The rest lies over the notch at the south edge of ``u_slice2``, which every slice reserves with blockages of its own on M1 to M6.
 
-No signal wire of the top crosses the keep-out on any layer, M7 included. The power straps of the top's grid on M7, M8 and M9 and their vias between them do cross it, and no via of the grid reaches down to M6 there. The hand-off step counts no signal shape of the routed top after ECO 1 inside the box in signoff-12, and supply shapes on M7, V7, M8, V8 and M9 only.
+No signal wire of the top crosses the keep-out on any layer, M7 included. The power straps of the top's grid on M7, M8 and M9 and their vias between them do cross it, and no via of the grid reaches down to M6 there. The hand-off step counts no signal shape of the routed top inside the box in signoff-15, and supply shapes on M7, V7, M8, V8 and M9 only.
 
-In ``oau.lef`` the keep-out is a hole in the obstructions of M1 to M6. Each of these layers is obstructed by four rectangles around the box, 88,179.865 um2 of the block's 89,079.865 um2, as the LEF reader reads the hand-off of signoff-12. M7 to M9 and the implant layers (``LVTN``, ``LVTP``, ``RVTN``, ``RVTP``) stay obstructed over the whole block, and the abstract has no obstruction on any cut layer. The pins are exactly those of the flow's abstract.
+In ``oau.lef`` the keep-out is a hole in the obstructions of M1 to M6. Each of these layers is obstructed by four rectangles around the box, 88,179.865 um2 of the block's 89,079.865 um2, as the LEF reader reads the hand-off of signoff-15. M7 to M9 and the implant layers (``LVTN``, ``LVTP``, ``RVTN``, ``RVTP``) stay obstructed over the whole block, and the abstract has no obstruction on any cut layer. The pins are exactly those of the flow's abstract.
 
 The flow's abstract closes every layer that the block uses over the whole block. An abstract written without that option still covered the keep-out on M1 to M6 when we tried it, so ``make handoff`` cuts the hole as a step of its own, and the flow's view in the build stays as written. The step takes the box and its layers from the routed top's placement blockage and the routing blockages laid over it, with the cut layers between those layers. It then fails, and the hand-off has no ``oau.lef``, in any of these cases:
 
@@ -120,23 +118,23 @@ The specification allows 2.5% of static drop per rail inside the block. Sign-off
 
    * - Level
      - Share
-     - Measured, VDD / VSS (signoff-12)
+     - Measured, VDD / VSS (signoff-15)
    * - Top, from its M9 straps to its own cells and the partitions' pins
      - 1.5%
-     - 0.55% / 0.48%, worst under ``u_slice3`` and ``u_slice1``
+     - 0.55% / 0.47%, worst under ``u_slice3`` and ``u_slice1``
    * - Each slice, from its pins to its cells
      - 1.0%
      - 0.55% / 0.53%
    * - Intake, from its pins to its cells
      - 1.0%
-     - 0.61% / 0.65%
+     - 0.63% / 0.65%
    * - Sum per rail
      - 2.5%
-     - 1.16% / 1.13%, the top's worst plus the intake's
+     - 1.18% / 1.12%, the top's worst plus the intake's
 
 Every level keeps within its share. The sum is an upper bound, because the levels' worst points need not lie over one another. The drop at the partitions' pins was not measured on its own.
 
-Sign-off's power check of signoff-12 reads 708.2 mW for the whole block (``power_mw`` of the top after ECO 1; 708.3 mW for the top of record), on the workload run at the 740.7 ps period and the typical corner, about 1.01 A at 0.70 V. The top counts each slice at the 155.8 mW and the intake at the 67.3 mW of their own runs. The register file's power is only what its Liberty view and the specification's 1.2 mW a macro state, so the power and the drops above are estimates.
+Sign-off's power check of signoff-15 reads 706.4 mW for the whole block (``power_mw`` of the top), on the workload run at the 740.7 ps period and the typical corner, about 1.01 A at 0.70 V. The top counts each slice at the 155.4 mW and the intake at the 67.0 mW of their own runs. The register file's power is only what its Liberty view and the specification's 1.2 mW a macro state, so the power and the drops above are estimates.
 
 Clocks
 ------
@@ -157,7 +155,7 @@ Clocks
      - 10 ns (100 MHz)
      - Shift clock. The ``ring_clk`` chains shift on ``ring_clk`` and all others on ``clk``, so both ports must be clocked during shift.
 
-The insertion delay is the mean clock arrival at the top's own registers, midway between early and late arrival, from the clock port with no driving cell. The top's clock trunk balances every partition's registers (its clock pin's arrival plus the partition's own insertion) to the same target at the slow corner (see the run record Top clock balance after routing). The figures are those of the top's views after ECO 1, ``oau_slow.insertion.tcl``, ``oau_fast.insertion.tcl`` and ``oau_typical.insertion.tcl`` (signoff-12); the top of record's differ by 0.4 ps at most:
+The insertion delay is the mean clock arrival at the top's own registers, midway between early and late arrival, from the clock port with no driving cell. The top's clock trunk balances every partition's registers (its clock pin's arrival plus the partition's own insertion) to the same target at the slow corner (see the run record Top clock balance after routing). The figures are those of the top's views, ``oau_slow.insertion.tcl``, ``oau_fast.insertion.tcl`` and ``oau_typical.insertion.tcl`` (signoff-15):
 
 .. list-table::
    :header-rows: 1
@@ -167,15 +165,15 @@ The insertion delay is the mean clock arrival at the top's own registers, midway
      - Typical (TT)
      - Fast (FF)
    * - ``clk``
-     - 524.3 ps
-     - 373.7 ps
-     - 286.8 ps
+     - 524.0 ps
+     - 374.5 ps
+     - 288.0 ps
    * - ``ring_clk``
-     - 333.6 ps
-     - 234.4 ps
-     - 177.1 ps
+     - 333.0 ps
+     - 233.7 ps
+     - 176.4 ps
 
-With the BUFx2 driver that the constraints put on every input, the clock insertion delay in the final report of the ECO's layout in signoff-12 reads 533.1 ps and 290.9 ps for ``clk`` and 342.3 ps and 181.2 ps for ``ring_clk`` at the slow and fast corners, and sign-off's ``clock_latency_ns`` of the ECO's top in signoff-12 reads 533.2 ps for ``clk``.
+With the BUFx2 driver that the constraints put on every input, the clock insertion delay in the top's final report in signoff-15 reads 532.8 ps and 292.1 ps for ``clk`` and 341.6 ps and 180.4 ps for ``ring_clk`` at the slow and fast corners, and sign-off's ``clock_latency_ns`` of the top in signoff-15 reads 532.9 ps for ``clk``.
 
 Port budgets
 ------------
@@ -212,7 +210,7 @@ Every input and output of the top is constrained against the clock edge at the t
 
 The minimum delay of every port is 0 ps. The block was closed with a BUFx2_ASAP7_75t_R driving each input and 10 fF on each output, so the chip's drivers must be no weaker and its loads no heavier.
 
-The partitions' own port budgets are written into their constraints and given with their measurement on the routed top in Partition port budgets (sections Budgets-3 and Frozen budgets). They bind only a new layout of a partition or of the top, and 17 of their groups are still open (see Known limits).
+The partitions' own port budgets are written into their constraints and given with their measurement on the routed top in Partition port budgets (sections Budgets-3 and Frozen budgets). They bind only a new layout of a partition or of the top, and 15 of their groups are still open (see Known limits).
 
 Resets
 ------
@@ -230,7 +228,7 @@ Register ring
 
 The ring is a daisy chain on ``ring_clk`` through six stops, entered at ``ring_in_valid`` and ``ring_in_data[15:0]`` and left at ``ring_out_valid`` and ``ring_out_data[15:0]``. A frame is three flits (a header and two data flits), and software keeps one frame in the ring at a time. The frame format is specified in the interface specification, section Register ring, and the register map of every stop in its section Registers.
 
-Release 1.1 adds ``L2W_STALL_COUNT`` at stop 0, address 0x06, read and cleared like ``LINE_COUNT``. It counts the core cycles in which the oldest unreleased ticket is complete but no ``l2w`` credit is free, so it shows how long release waits on L2 for credits. A cycle counts even where that ticket needs no credit yet, such as a ticket of size zero or one that opens a line. The exact rule is given in the interface specification, section L2 write stall count. A core reset clears it and a ring reset alone does not. No port changes. Software written for release 1.0 that reads address 0x06 of stop 0 as unmapped (answered with ``error``) now gets the count.
+``L2W_STALL_COUNT`` at stop 0, address 0x06, read and cleared like ``LINE_COUNT``, counts the core cycles in which release waits on L2 for a credit. The exact rule is given in the interface specification, section L2 write stall count. A core reset clears it and a ring reset alone does not.
 
 BIST
 ----
@@ -241,7 +239,7 @@ The five BIST controllers, one in each partition, and the 66 macros that they te
 #. Poll ``BIST_CTRL``, which reads 1 from the start until the ports reopen, or the done bit of ``BIST_STATUS``.
 #. Read ``BIST_STATUS`` (stop 0, address 0x02), which holds done, fail, and a fail bit for each partition. The failing macro is read from ``BIST_STATUS`` of the partition's own stop (address 0x0A of intake stop 1, and address 0x01 of slice stops 2 to 5). ``BIST_CYCLES`` (stop 0, address 0x03) gives the core cycles of the run.
 
-A run takes at most 20,000 core cycles from the start of the controllers. The top-level testbench measured 3,589 cycles (2.66 us at 740.7 ps) with every macro passing (``bench_bist_cycles`` of the ECO's top in signoff-12, as of the top of record). Our faulty-macro check puts a stuck bit into a macro of a slice and one of the intake, and reads both partitions and both macros back as failing over the ring, on the RTL and on the final netlists of every level (run bist-fault-1, passing again in signoff-12, on the top of record and on the patched RTL and final netlist of the ECO's top). The drain before the start is not bounded, because it waits for every reserved ticket's record, so BIST must not be started while a wave that will never send its record holds a reservation. A core reset during BIST stops it and clears its status, and the window's contents are undefined after a run.
+A run takes at most 20,000 core cycles from the start of the controllers. The top-level testbench measured 3,589 cycles (2.66 us at 740.7 ps) with every macro passing (``bench_bist_cycles`` of the top in signoff-15). Our faulty-macro check puts a stuck bit into a macro of a slice and one of the intake, and reads both partitions and both macros back as failing over the ring, on the RTL and on the final netlists of every level (run bist-fault-1, passing again in signoff-15). The drain before the start is not bounded, because it waits for every reserved ticket's record, so BIST must not be started while a wave that will never send its record holds a reservation. A core reset during BIST stops it and clears its status, and the window's contents are undefined after a run.
 
 Scan
 ----
@@ -251,12 +249,12 @@ The block has full scan with 62 chains. ``scan_in[61:0]``, ``scan_out[61:0]``, `
 - ``test_mode`` is held high for the whole scan test. It bypasses the reset synchronizers, so that the reset pins drive the design directly, and enables every clock gate.
 - ``scan_en`` is high during shift and low for capture. Both are low in functional use.
 - Chains 0 to 7 are the top's own, 8 to 29 the intake's and 30 to 61 the slices' (eight a slice, in slice order). The ``ring_clk`` chains are 0, 28, 37, 45, 53 and 61.
-- The longest chain holds 943 flops, so a full load takes 943 shift cycles, 9.43 us at 10 ns. The test map gives each chain's clock, length and whether ``scan_out`` returns the data shifted in or its complement.
-- Release 1.1 puts the 33 flops of ECO 1 on two of the top's chains. Chain 1 grows from 237 to 269 flops and keeps its polarity. Chain 3 grows from 942 to 943 flops and now returns the complement of the data shifted in, where release 1.0 returned the data itself, so patterns for chain 3 must be regenerated. The map of release 1.0 is kept as Test map of release 1.0.
+- The longest chain holds 944 flops, so a full load takes 944 shift cycles, 9.44 us at 10 ns. The test map gives each chain's clock, length and whether ``scan_out`` returns the data shifted in or its complement.
+- Every level was laid out anew for this release, so the chains' lengths and polarities differ from release 1.1, and patterns must be generated again from the test map.
 - The 8 flops of the top's reset synchronizers are not scan flops. Every other register of every level is on a chain (test map, section Registers without scan).
-- ``scan_en`` reaches the flops of each level through a buffer tree of its own. The partitions' trees are kept from the router's repairs, and the top's upper levels are built again after them, so every scan enable flop of the top stands 9 buffers from the port once routed. The floorplan and scan check holds the placed and the routed tree of every level, and passes on all of them in signoff-12, the ECO's top included, whose 33 new flops stand 9 buffers from the port as well.
+- ``scan_en`` reaches the flops of each level through a buffer tree of its own. The partitions' trees are kept from the router's repairs, and the top's upper levels are built again after them, so every scan enable flop of the top stands 9 buffers from the port once routed. The floorplan and scan check holds the placed and the routed tree of every level, and passes on all of them in signoff-15.
 
-No test patterns are delivered. The project's scan shift check simulates a shift through every chain of the final netlists of every level, and passes on all 62 in signoff-12, on the top of record and on the ECO's top with its two lengthened chains.
+No test patterns are delivered. The project's scan shift check simulates a shift through every chain of the final netlists of every level, and passes on all 62 in signoff-15.
 
 L2 requirements
 ---------------
@@ -274,36 +272,34 @@ Software rules
 Known limits
 ------------
 
-The sign-off command gives SIGNOFF PASS on every configuration under the release bars in signoff-12:
+The sign-off command gives SIGNOFF PASS on every level in signoff-15:
 
 .. list-table::
    :header-rows: 1
 
-   * - Configuration
+   * - Level
      - Setup / hold, worst mode and corner
      - Verdict
    * - ``oau_slice``
-     - +15.3 / +5.5 ps
-     - SIGNOFF PASS, 29 passed
+     - +7.5 / +7.5 ps
+     - SIGNOFF PASS, 27 passed
    * - ``oau_intake``
-     - +5.9 / +6.4 ps
-     - SIGNOFF PASS, 29 passed
-   * - ``oau``, the top of record
-     - +7.5 / +6.9 ps
-     - SIGNOFF PASS, 30 passed
-   * - ``oau_eco``, the top after ECO 1, handed over
-     - +7.1 / +6.9 ps
-     - SIGNOFF PASS, 31 passed
+     - +2.5 / +5.8 ps
+     - SIGNOFF PASS, 27 passed
+   * - ``oau``
+     - +13.5 / +8.7 ps
+     - SIGNOFF PASS, 28 passed
 
-Flat timing across both levels passes in every mode and corner (signoff-12). With the top after ECO 1: +7.1 ps of setup in ``func`` and ``bist`` at the slow corner, +6.9 ps of hold in ``func`` and +5.5 ps in ``bist`` and ``shift`` at the fast corner. With the top of record: +7.5 ps of setup and the same hold.
+Flat timing across both levels passes in every mode and corner (signoff-15): +13.5 ps of setup in ``func`` and +9.7 ps in ``bist`` at the slow corner, +9.8 ps of hold in ``func`` and +7.5 ps in ``bist`` and ``shift`` at the fast corner.
 
 What is still open, each item listed with its figure in the project's pending list:
 
-- Seventeen groups of the partitions' port budgets, in which the top takes more than the written budget (run budgets-3 on route-13, and signoff-12 on the top of record and after ECO 1). Every partition pin keeps slack at the top, and every partition keeps its own slack, so the misses bear only on a new layout of a partition or of the top. The groups stayed open after three attempts (Partition port budgets, sections Budgets-3 to Budgets-5).
+- Fifteen groups of the partitions' port budgets, in which the top takes more than the written budget (run budgets-6 on this release's layout). Every partition pin keeps slack at the top, and every partition keeps its own slack, so the misses bear only on a new layout of a partition or of the top. The groups stayed open after three attempts (Partition port budgets, sections Budgets-3 to Budgets-6).
+- The slice starts at 60.7% utilization against 62%. Its outline is set by its macro row and did not change when its netlist lost the first flops' multiplexers. This bears on no view handed over.
 
 What rests on estimates:
 
-- The register file has a typical Liberty view only. The constraints derate it by 10% at every corner, and every figure that rests on it (the macro paths, sign-off's slack at the slow and fast corners, and the partitions' and the top's timing views at those corners) is an estimate.
+- The register file has a typical Liberty view only. The constraints derate its delays and its setup and hold checks by 10% at every corner, and every figure that rests on it (the macro paths, sign-off's slack at the slow and fast corners, and the partitions' and the top's timing views at those corners) is an estimate.
 - The power and the static drop rest on the register file's Liberty view and the specification's 1.2 mW a macro (see Supplies and static drop).
 
 Limits of the views:
@@ -312,5 +308,5 @@ Limits of the views:
 - Each level's SPEF is one extraction with the platform's extraction rules, read at every corner, so the timing views have no RC corners of their own.
 - The timing views leave out path exceptions that use ``-through`` or ``-to`` (a warning of every view session), so a view can be tighter than the level's own timing.
 - The keep-out is open in the top's abstract on M1 to M6 only. The block's outline, its implant obstructions and its M7 to M9 obstructions still cover it (see Thermal monitor keep-out).
-- Sign-off judges the partitions' abstracts at the top. Its macros check passes 11 of 11 items in signoff-12, on both tops, the LEF, Liberty and RTL of both partitions among them. No check judges the top's own abstract, which has no level above it in this project.
+- Sign-off judges the partitions' abstracts at the top. Its macros check passes 11 of 11 items in signoff-15, the LEF, Liberty and RTL of both partitions among them. No check judges the top's own abstract, which has no level above it in this project.
 - The port constraints source the sign-off command's SDC helper for ``at_mean_arrival``. A chip flow without it must give the ports the same reference by a clock latency taken from the insertion delays above.

@@ -115,3 +115,10 @@ signoff-14,oau,sign-off release,5a7f8f9,,4579.9,7.5,0,6.9,,0,release_1_1.rst
 signoff-14,oau_eco,sign-off release,5a7f8f9,,4618.5,7.1,0,6.9,,0,release_1_1.rst
 ci-time-5,all,ci,6a39c1c,,,,,,,,ci_time.rst
 ci-time-6,all,ci,d8cb0eb,,,,,,,,ci_time.rst
+build-1,oau_slice,route,b711b01,19800,2923.8,6.4,0,10.7,0,0,signoff_15.rst
+build-1,oau_intake,route,b711b01,85126,13241.3,0.8,0,5.6,0,0,signoff_15.rst
+build-1,oau,route,b711b01,38980,4732.1,13.9,0,9.5,0,6,signoff_15.rst
+budgets-6,all,port budgets,b711b01,,,,,,,,signoff_15.rst
+signoff-15,oau_slice,sign-off,24a826e,,2841.0,7.5,0,7.5,,0,signoff_15.rst
+signoff-15,oau_intake,sign-off,24a826e,,13142.9,2.5,0,5.8,,0,signoff_15.rst
+signoff-15,oau,sign-off,24a826e,,4545.1,13.5,0,8.7,,0,signoff_15.rst
