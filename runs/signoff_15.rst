@@ -127,7 +127,8 @@ Signoff-15
 ----------
 
 Run signoff-15 is ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone
-of commit 24a826e with an empty build folder (05:29 to 07:00). It built and
+of commit 24a826e with an empty build folder (05:29 to 07:01, 92 minutes,
+rc=2). It built and
 laid out every level to GDS, wrote and checked the hand-off, ran the
 sign-off command on each level and renewed ``runs/signoff.csv``, then ran
 our own checks. Its routed DEFs of the partitions are byte for byte those
