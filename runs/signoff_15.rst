@@ -153,11 +153,13 @@ One own check failed, and the run ended with an error:
 
 The slice's outline comes out of the outline stage at 220.4 x 53.5 um, as
 in release 1.1, because its width is set by the row of macro pairs east of
-the notch and its height by the die. Its netlist lost 1,712 of its 12,234
+the notch, and its height is the least at which the die, at 1.4:1, leaves
+the east strip its 25 um (25.9 um now). Its netlist lost 1,712 of its 12,234
 synthesized cells with the first flops' load multiplexers, so the same
 outline now starts at 60.7% (61.8% before), outside the check's 1% band. A
-slice 0.54 um lower would start at 61.4%, but the four slices' height sets
-the die's, so that is a new outline and layout of every level. The miss
+slice 0.54 um lower would start at 61.4%, but it would narrow the die by
+3.0 um and the east strip below 25 um, so 62% needs another outline rule
+and a layout of every level. The miss
 stands in ``signoff/pending`` under ``floorplan/oau_slice/utilization``.
 
 Every other own check passed:

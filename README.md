@@ -50,7 +50,7 @@ Figures are those of signoff-15 unless the last column names another run.
 ## Open
 
 - Port budgets: the top takes more than the written budget in 15 groups, although every pin keeps slack at the top and every partition keeps its own slack. The top times each partition through the view of its own layout, not through its budget. Holding the top's side in its flow (budgets-4) and a hold budget with a new ring split (budgets-5) closed up to eight groups each but cost the top 9 ps of setup, and were taken back (`doc/budgets.rst`). On the new layout (budgets-6) three groups of the intake now hold and the slices' ring outputs miss (645.8 ps against 530 ps). The groups are listed.
-- The slice's starting utilization is 60.7% against 62%. Its outline is set by the macro row and has not changed, while its netlist lost the first flops' multiplexers. A slice 0.54 um lower would start at 61.4%, within the floorplan check's tolerance, but the slices' height sets the die, so it needs a new outline and a layout of every level. It is listed.
+- The slice's starting utilization is 60.7% against 62%. Its outline is set by the macro row and has not changed, while its netlist lost the first flops' multiplexers. A slice 0.54 um lower would start at 61.4%, within the floorplan check's tolerance, but would narrow the die's east strip below its 25 um, so 62% needs another outline rule and a layout of every level. It is listed.
 - The top's flow times the shader inputs against the mean clock of the top's own registers, and flat timing against that of every register of both levels; the two stood 15.9 ps apart on se-2's top (`runs/scan_enable_tree.rst`). Flat timing passes, but the gap is not closed in the constraints.
 - The register file has a typical Liberty view only, so every figure that rests on it (macro paths, the partitions' views, power and drop) is an estimate.
 - CI has not been run on this round's commits.
