@@ -3,7 +3,7 @@ Integration notes
 
 The ordered append unit is delivered as one hard block, ``oau``, with its five partitions (``u_intake`` and ``u_slice0`` to ``u_slice3``) already placed inside it. The ports and registers are specified in the interface specification (Ordered append unit: interface), and the floorplan, clocking and budgets are derived in the plan (Ordered append unit: plan).
 
-These notes describe release 1.2. Its hand-off is made by a clean build of every level, followed by the sign-off command on the slice, the intake and the top and by our own checks (``make signoff``). The figures below are those of run signoff-15, that command at commit 24a826e with the sign-off record renewed, in which every level gave SIGNOFF PASS (run record Flush, first flops and macro check derate). Every figure names its run, and where a figure is read from a hand-off file, the file is named.
+These notes describe release 1.2. Its hand-off is made by a clean build of every level, followed by the sign-off command on the slice, the intake and the top under the release bars and by our own checks (``make signoff SIGNOFF_FLAGS=--release``, run signoff-16 at commit 25248cd, run record Release 1.2). The figures below are those of run signoff-15, the same build at commit 24a826e with the sign-off record renewed, which signoff-16 repeats byte for byte in every routed DEF (run record Flush, first flops and macro check derate). Every figure names its run, and where a figure is read from a hand-off file, the file is named.
 
 Hand-off views
 --------------
@@ -272,7 +272,7 @@ Software rules
 Known limits
 ------------
 
-The sign-off command gives SIGNOFF PASS on every level in signoff-15:
+The sign-off command gives SIGNOFF PASS on every level under the release bars in signoff-16, with the figures of signoff-15:
 
 .. list-table::
    :header-rows: 1
@@ -282,13 +282,13 @@ The sign-off command gives SIGNOFF PASS on every level in signoff-15:
      - Verdict
    * - ``oau_slice``
      - +7.5 / +7.5 ps
-     - SIGNOFF PASS, 27 passed
+     - SIGNOFF PASS, 29 passed
    * - ``oau_intake``
      - +2.5 / +5.8 ps
-     - SIGNOFF PASS, 27 passed
+     - SIGNOFF PASS, 29 passed
    * - ``oau``
      - +13.5 / +8.7 ps
-     - SIGNOFF PASS, 28 passed
+     - SIGNOFF PASS, 30 passed
 
 Flat timing across both levels passes in every mode and corner (signoff-15): +13.5 ps of setup in ``func`` and +9.7 ps in ``bist`` at the slow corner, +9.8 ps of hold in ``func`` and +7.5 ps in ``bist`` and ``shift`` at the fast corner.
 

@@ -122,3 +122,6 @@ budgets-6,all,port budgets,b711b01,,,,,,,,signoff_15.rst
 signoff-15,oau_slice,sign-off,24a826e,,2841.0,7.5,0,7.5,,0,signoff_15.rst
 signoff-15,oau_intake,sign-off,24a826e,,13142.9,2.5,0,5.8,,0,signoff_15.rst
 signoff-15,oau,sign-off,24a826e,,4545.1,13.5,0,8.7,,0,signoff_15.rst
+signoff-16,oau_slice,sign-off release,25248cd,,2841.0,7.5,0,7.5,,0,release_1_2.rst
+signoff-16,oau_intake,sign-off release,25248cd,,13142.9,2.5,0,5.8,,0,release_1_2.rst
+signoff-16,oau,sign-off release,25248cd,,4545.1,13.5,0,8.7,,0,release_1_2.rst

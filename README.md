@@ -4,11 +4,11 @@ The ordered append unit (OAU) lets a GPU wave reserve space in an append buffer 
 
 ![The routed top level on the routed partitions](runs/oau_route.png)
 
-**Status: the round after release 1.1 gives SIGNOFF PASS at `oau_slice`, `oau_intake` and `oau` from one clean `make signoff SIGNOFF_FLAGS=--record` (run signoff-15, commit 24a826e, `runs/signoff_15.rst`), but that run failed one of our own checks: the floorplan check, on the slice's starting utilization (60.7% against 62%), which is now listed in `signoff/pending`.** The round mends two faults of the counter flush (a reservation accepted in a flush's first cycle lost its advance, and a flush ended before L2 had accepted its write-backs), takes the multiplexer out from between every slice macro output and its first flop, and derates the register file's setup and hold checks as the plan assumes; the top carries ECO 1's stall count in its sources and was laid out anew with every level. Release 1.1 (tag `v1.1`, run signoff-14, `runs/release_1_1.rst`) and release 1.0 (tag `v1.0`, run signoff-10) are the earlier sign-offs. ECO 1's patches, make includes, scripts and sign-off configuration (`eco/`, `flow/eco1_*.tcl`, `scripts/eco_*.py`, `eco/oau_eco.toml`) stay in the tree outside the build and CI, and run at commit b7b15ed.
+**Status: release 1.2 gives SIGNOFF PASS at `oau_slice`, `oau_intake` and `oau` from one clean `make signoff SIGNOFF_FLAGS=--release` (run signoff-16, commit 25248cd, `runs/release_1_2.rst`), and every one of our own checks passes.** Two items stay listed in `signoff/pending` and under Open below: 15 groups of the partitions' port budgets, after three attempts, and the slice's starting utilization (60.7% against 62%). Signoff-16 repeats signoff-15 (commit 24a826e, `runs/signoff_15.rst`), the clean `make signoff SIGNOFF_FLAGS=--record` that renewed the sign-off record, byte for byte in every routed DEF; that run failed only the floorplan check on the slice's utilization, which was listed after it. Release 1.2 mends two faults of the counter flush (a reservation accepted in a flush's first cycle lost its advance, and a flush ended before L2 had accepted its write-backs), takes the multiplexer out from between every slice macro output and its first flop, and derates the register file's setup and hold checks as the plan assumes; the top carries ECO 1's stall count in its sources and was laid out anew with every level. Release 1.1 (tag `v1.1`, run signoff-14, `runs/release_1_1.rst`) and release 1.0 (tag `v1.0`, run signoff-10) are the earlier sign-offs. ECO 1's patches, make includes, scripts and sign-off configuration (`eco/`, `flow/eco1_*.tcl`, `scripts/eco_*.py`, `eco/oau_eco.toml`) stay in the tree outside the build and CI, and run at commit b7b15ed.
 
 ## Targets and results
 
-Figures are those of signoff-15 unless the last column names another run.
+Figures are those of signoff-15, which signoff-16 repeats, unless the last column names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -38,7 +38,7 @@ Figures are those of signoff-15 unless the last column names another run.
 | Coverage | 90% of lines and branches | slice 97.1% and 96.5% (its own testbench), intake 99.3% and 98.3%, top 99.5% and 98.7% | signoff-15 |
 | Mutants caught by the bench | 26 of 30, and 14 of 20 in control logic | slice 26 and 18 (its own testbench), intake 30 and 18, top 27 and 16 | signoff-15 |
 
-## What this round changes
+## What release 1.2 changes
 
 - Flush start: `rsv_req_ready` is a register a cycle behind the flush's busy flag, so a request could be accepted in the flush's first cycle and lose its advance to the flush's write-back. The flush now waits while `rsv_req_ready` is high, so that request is served first and its counter is written back with its advance.
 - Flush end: the flush, `CONTROL.flush`, `STATUS[16]` and `STATUS[17]`, and the reopening of reservations now wait until L2 has accepted the flush's last write-back on `l2f_req`. The top reports each accepted request back to the intake (the intake's new port `fill_req_taken`), which counts its requests not yet accepted.
