@@ -93,7 +93,7 @@ Functional macro paths keep 30 ps of setup slack. ``make timing-macro`` times ea
 
 The register file has a typical view only, so its setup and hold checks are each lengthened by 10% (``constraints/memories.tcl``). The same session reads, for every timed input pin of every register file, the margin that the timer applies on the worst setup path and on the worst hold path into it, which ``report_checks`` prints as the library setup and hold time. Each must equal the Liberty view's setup or hold value for that pin and edge times 1.10, within 0.01 ps. The check fails where a timed input has no setup or no hold check, and where a table of the Liberty view holds more than one value, since the margin then depends on the slews. A wrong margin fails the check whatever ``signoff/pending`` lists, because it is a fault of the constraints and not a timing miss. Only ``func`` at the slow corner is checked, the one mode and corner of the session. The other modes and the fast corner source the same file, but no check reads their margins.
 
-On layouts built from commit b711b01 the check read 4,608 checks at the slice (2,304 inputs, setup and hold) and 312 at the intake (156 timed inputs, the other 132, the write masks and four data bits, without a timed path in ``func``), every one 55.0 ps against the library's 50.0 ps. With ``memories.tcl`` of commit 7b538fa, which derated the delays only, every one of them stayed at 50.0 ps and the check failed at both levels. The slice's worst input slack moved from 82.7 to 77.7 ps and the intake's from 169.5 to 164.5 ps.
+In signoff-15 the check read 4,608 checks at the slice (2,304 inputs, setup and hold) and 312 at the intake (156 timed inputs, the other 132, the write masks and four data bits, without a timed path in ``func``), every one 55.0 ps against the library's 50.0 ps. The worst input slack is 77.7 ps at the slice and 164.5 ps at the intake.
 
 Bad inputs
 ----------

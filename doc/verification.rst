@@ -82,7 +82,6 @@ The other half of the count's latency is checked by the unit test of the release
 
 The checks of the reservation hold and of the merge limit were seen to fail on the RTL before those fixes, in a copy of the tree at commit da9dbd6 with the older intake or sequencer. Without the hold 5 of the 9 runs fail (``core_reset``, ``ring_reset``, ``bist``, ``directed``, ``registers``), each on ``rsv_req_ready`` high in the first cycle out of a core reset alone. Without the merge limit 5 runs fail on a line carrying more than 4 tickets, and with that check relaxed the ``records`` run fails on the chain of 32 small tickets, whose first line left 40 cycles after ticket 0's window write.
 
-The ``flush`` run was seen to fail on the RTL before the two flush fixes, in a copy of the tree at commit 7b538fa with this testbench, in the simulator and in sign-off's Verilator build. ``flush_race`` fails on a write-back that lacks the advance of a reservation accepted in the flush's first cycle (offset 0x03def80a where the reservations accepted end at 0x03def83b), and then on the same offsets handed out again after the refill. ``flush_slow_l2`` fails on ``rsv_req_ready`` high with 4 write-backs not yet accepted, on ``CONTROL.flush`` reading 0 with 14 of 17 write-backs accepted, and on ``STATUS`` reading 0x00000067 while a write-back waited on ``l2f_req``. With eight other ring phases (``+ring_phase_ps``), the ``flush`` run failed on the older RTL in its first part within 15,000 ns, and passed on the fixed RTL.
 
 Sign-off builds the testbench in Verilator without ``--assert``, so the RTL's own assertions (among them the release bound in the sequencer) are not checked there, and the repository has no make target for the testbench with them. We built the same RTL and testbench with ``--assert`` by hand at commit da9dbd6 and ran all nine runs with seed 1. Every run ends on ``BENCH PASS`` with no assertion failure.
 
@@ -148,7 +147,7 @@ First flops after the register files
 
 The requirements put test multiplexers on the register file's inputs only and nothing between a macro output and its first flop. ``make first-flops`` (``scripts/first_flops.py``) holds the final netlists of the slice and the intake to that rule (``build/LEVEL/layout/6_final.v``, or the netlists that ``FIRST_FLOPS_NETLISTS`` names). It reads the kit's LEF views for the pin directions of every cell, and its sequential Liberty files of all three Vts at SS for the flops. A cell is a flop when its Liberty view has an ``ff`` group. Its data pin is the one pin that ``next_state`` names, and for a scan flop the input that its own multiplexer passes with the select low (``D`` of ``SDFH``, whose ``SI`` and ``SE`` form that multiplexer). For every ``fakeregfile_128x64`` and every bit of ``rdata_out``, the net must have exactly one load, and that load must be a flop's data pin. Anything else is a violation, printed with the macro pin, the net and its loads: a gate or buffer, a second load, an output port, or a flop's ``SI``. The check prints the macros, bits and first flops of each netlist. It fails on any violation, on a netlist without register files, on a statement that is not an instance or declaration (an ``assign`` among them) and on a missing file.
 
-Our runs on netlists of commit b711b01, and on the slice synthesized from commit 7b538fa, before its read path lost the load enable:
+On the final netlists of signoff-15 and signoff-16:
 
 .. list-table::
    :header-rows: 1
@@ -158,22 +157,12 @@ Our runs on netlists of commit b711b01, and on the slice synthesized from commit
      - Bits
      - First flops
      - Violations
-   * - slice, synthesized at 7b538fa
-     - 16
-     - 1,024
-     - 0
-     - 1,024, each bit into an ``AO32x1``, the load enable's multiplexer
-   * - slice, synthesized at b711b01
+   * - slice
      - 16
      - 1,024
      - 1,024
      - 0
-   * - slice, final netlist at b711b01
-     - 16
-     - 1,024
-     - 1,024
-     - 0
-   * - intake, synthesized and final netlist at b711b01
+   * - intake
      - 2
      - 128
      - 128
@@ -252,7 +241,7 @@ Each level's blocks have unit tests under ``tests/unit``, built with the RTL's o
 - ``slice``: the slice's own testbench (also its sign-off bench) on the good model and with a stuck bit, and the slice's reset.
 - ``top``: the release path in every scenario, the skid buffer, the BIST sequencer, the reset tree, the top registers and a smoke run of the top. Fault cases on the driver side and mutants of the RTL must each be reported, among them the stall flag one register late and four mutants of the stall flag that the top-level testbench catches.
 
-The top's script took 508 s on this machine (commit b711b01). Every script runs seed 1 unless given another.
+The top's script took 417 s in signoff-16. Every script runs seed 1 unless given another.
 
 We ran the release path's unit test by hand with 14 seeds (1 to 11, 42, 1234 and 99991). Every scenario, the ``stall`` scenario included, passed at every seed, and every fault case was reported at every seed but one: the ``data`` fault was not reported at seed 3, with and without the stall flag. The fault flips bytes at fixed places in the first read that carries data, whichever bytes that read's ticket holds; we have not traced which bytes the read holds at that seed. It is a listed weakness of the fault case, not a miss of the design, and the script runs seed 1, at which the fault is reported. At seeds 2, 7, 11, 42, 1234 and 99991 the stall flag one register late and the mutants of the top registers were each reported as well.
 
@@ -283,7 +272,7 @@ Sign-off counts an extra bench only outside a release, so while the top-level be
 
 Four mutants of the "all" draw survive. None can be seen at the slice's ports with stimulus that the interface specification allows:
 
-- ``first`` cleared when not loaded, on bit 6 of macro 6 (mutant 3). The interface specification gives ``rel_data`` a value only 4 cycles after a read, and the BIST compare reads ``first`` in the cycle after the load, before the hold path can act.
+- ``valid_1`` stuck at one in the read enables (mutant 7, and mutant 110 of the control draw). The macros of the head's pair then read its row in every cycle and the first flops take each read, but the release takes only the read that comes with its command, which is unchanged, and the BIST compare reads its own reads.
 - The core reset of ``compare_1`` in the BIST compare pipeline (mutant 26). A core reset clears ``compare_0`` at its first edge, so ``compare_1`` is clear from the second, and a core reset lasts at least 16 cycles.
 - ``pattern[0]`` inverted in the BIST controller (mutant 30). The solid background becomes a stripe of alternate bits and the checkerboard a stripe of alternate rows. The write data and the expected data change together, and March C- writes and reads both values in every bit on either background, so a stuck bit of either value on either port still fails its macro, and a good macro still passes. The specification asks for two backgrounds and does not fix them.
 - The ring stop's ``start_access`` without its idle, request and ``armed`` terms (mutant 27). The core side then reads the register named by the held header every four cycles. Every slice register is read-only and a read has no side effect. The access whose answer the ring side takes starts after the frame's header is held, so every frame is answered as before.
@@ -292,7 +281,9 @@ The two control survivors are of the same kind. ``armed`` set again at an access
 
 Before the slice's bench judged the slice, we ran these survivors in the top's mutant bench of commit 97e6350 (``+signoff_mutant=N``), each of its ten runs with seeds 1 to 6, and mutant 30 also in ``bist_fault`` runs with stuck bits of both values on both ports in four macros of slice 0. None was caught.
 
-At the intake, one mutant survives in the "all" draw (``fill_idle`` without ``flush_busy``). The top's BIST sequencer needs its drain condition for 15 cycles in a row, and a flush never leaves ``flush_busy`` high with the fill controller idle for that long, so the term is redundant at the top. Two control survivors (the victim register loaded in the idle state, and ``armed`` above) change no output by the same kind of reasoning.
+At the intake no mutant of the "all" draw survives in signoff-16, since the fill controller's count of requests not yet accepted on ``l2f_req`` keeps ``fill_busy`` high through a flush's last write-backs. Two control survivors (the victim register loaded in the idle state, and ``armed`` above) change no output by the same kind of reasoning as above.
+
+At the top, signoff-16 gives 27 of 30 and 16 of 20. Its survivors are the fill controller's ``fill_req_valid`` without its reset, ``fill_idle`` without ``flush_busy``, the top's idle stage stuck at one, a slice's BIST read enable stuck at one, a slice's column select stuck at one, the top's ``fill_path_busy`` without ``request_pin_valid``, and the ``passed`` flag of ``SIZE_COUNT``. Two are new with this release. The BIST drain term ``fill_path_busy`` is now redundant, because the intake's ``fill_idle`` already stays low until L2 has accepted every request, and a BIST read enable stuck at one makes extra reads that the first flops take but that no compare reads. Neither has a better test yet, and both stand as listed weaknesses of the bench.
 
 Gate-level simulation
 ---------------------
