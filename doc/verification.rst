@@ -281,7 +281,7 @@ The two control survivors are of the same kind. ``armed`` set again at an access
 
 Before the slice's bench judged the slice, we ran these survivors in the top's mutant bench of commit 97e6350 (``+signoff_mutant=N``), each of its ten runs with seeds 1 to 6, and mutant 30 also in ``bist_fault`` runs with stuck bits of both values on both ports in four macros of slice 0. None was caught.
 
-At the intake no mutant of the "all" draw survives in signoff-16, since the fill controller's count of requests not yet accepted on ``l2f_req`` keeps ``fill_busy`` high through a flush's last write-backs. Two control survivors (the victim register loaded in the idle state, and ``armed`` above) change no output by the same kind of reasoning as above.
+At the intake no mutant of the "all" draw survives in signoff-15 and signoff-16, where ``fill_idle`` without ``flush_busy`` had survived before. The intake's bench now holds the flush run, and we have not traced which run catches it. Two control survivors (the victim register loaded in the idle state, and ``armed`` above) change no output by the same kind of reasoning as above.
 
 At the top, signoff-16 gives 27 of 30 and 16 of 20. Its survivors are the fill controller's ``fill_req_valid`` without its reset, ``fill_idle`` without ``flush_busy``, the top's idle stage stuck at one, a slice's BIST read enable stuck at one, a slice's column select stuck at one, the top's ``fill_path_busy`` without ``request_pin_valid``, and the ``passed`` flag of ``SIZE_COUNT``. Two are new with this release. The BIST drain term ``fill_path_busy`` is now redundant, because the intake's ``fill_idle`` already stays low until L2 has accepted every request, and a BIST read enable stuck at one makes extra reads that the first flops take but that no compare reads. Neither has a better test yet, and both stand as listed weaknesses of the bench.
 
