@@ -378,7 +378,9 @@ $(BUILD)/%/layout/6_final.png: $(BUILD)/%/layout/6_final.odb
 
 # FLOORPLAN CHECK
 # The placed levels against the floorplan and scan targets, and the check
-# itself against inputs that break each rule, on which it must fail.
+# itself against inputs that break each rule, on which it must fail. The
+# bad cases are judged with an empty pending list, so that a miss listed
+# for the design cannot pass its bad case.
 check-floorplan: layout
 	scripts/check_floorplan.py --build $(BUILD) --flow flow oau_slice oau_intake oau
 
@@ -389,7 +391,7 @@ check-floorplan-cases:
 	@for case in $(FLOORPLAN_CASES); do \
 	  dir=tests/cases/floorplan/$$case; \
 	  result=$(BUILD)/floorplan_cases/$$case.txt; \
-	  if scripts/check_floorplan.py --build $$dir --flow $$dir/flow oau_slice > $$result; then \
+	  if scripts/check_floorplan.py --build $$dir --flow $$dir/flow --pending $$dir/pending oau_slice > $$result; then \
 	    echo "check_floorplan passed the bad case $$case"; exit 1; fi; \
 	  while read -r line; do \
 	    grep -qF "$$line" $$result || { echo "$$case: no '$$line' in the check's report"; cat $$result; exit 1; }; \

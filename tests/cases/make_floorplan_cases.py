@@ -178,6 +178,11 @@ def main():
         "buffer levels differ by 2 between scan flops",
     ]) + "\n")
 
+    # An empty pending list for every case, so that no miss that the design
+    # lists can pass a bad case.
+    for case in os.listdir(ROOT):
+        write(os.path.join(ROOT, case, "pending"), "")
+
 
 if __name__ == "__main__":
     main()
