@@ -243,3 +243,32 @@ ECO's top 462 s, beside the ECO's own checks, 81 s, the unit tests, 442 s,
 the ECO's unit tests, 610 s, and our own checks). CI takes 30.5 minutes
 with every check of ci-time-4 and the ECO's and unit tests' steps added,
 against an aim of about 30.
+
+Ci-time-7: CI on release 1.2
+----------------------------
+
+A fresh clone of the tag ``v1.2`` (commit f9f98e1), ``.ci/run`` with an
+empty home folder and only ``PATH`` and the kit's variables set, while
+nothing else ran::
+
+    failed: floorplan check fails on its bad cases
+    ci: 32 passed, 1 failed
+    rc=2 seconds=1506
+
+The release's ``make signoff`` (signoff-16) passed. CI failed one step,
+the floorplan check's bad cases: the ``faults`` case read the project's
+pending list, in which the slice's starting utilization is now listed, so
+its utilization fault was taken as a listed miss and the case no longer
+showed the check failing on it::
+
+    faults: no 'FAIL oau_slice utilization' in the check's report
+    listed miss: floorplan/oau_slice/utilization: starting 18.9% against 62% ...
+
+Commit 1ea1393, after the tag, gives every bad case an empty pending list
+of its own, written by the cases' generator, and changes nothing else. The
+steps took 10 s (synthesis), 628 s (the flow, beside the sign-off of
+sources and bench: slice 70 s, intake 343 s, top 711 s), 165 s
+(equivalence and early sign-off) and 620 s (sign-off's layout checks:
+slice 129 s, intake 620 s, top 322 s, beside the unit tests, 535 s, and our
+own checks). CI has 33 steps now that ECO 1's steps are gone and the
+first-flop check and its bad cases are in: 25.1 minutes.
