@@ -272,3 +272,18 @@ sources and bench: slice 70 s, intake 343 s, top 711 s), 165 s
 slice 129 s, intake 620 s, top 322 s, beside the unit tests, 535 s, and our
 own checks). CI has 33 steps now that ECO 1's steps are gone and the
 first-flop check and its bad cases are in: 25.1 minutes.
+
+Ci-time-8: CI after the bad cases' pending fix
+----------------------------------------------
+
+A fresh clone of commit 1ea1393, run as ci-time-7::
+
+    ci: 33 passed, 0 failed
+    rc=0 seconds=1704
+
+The floorplan check's bad cases failed as expected, each on its own empty
+pending list. The steps took 13 s (synthesis), 764 s (the flow, 729 s,
+beside the sign-off of sources and bench: slice 84 s, intake 424 s, top
+764 s), 177 s (equivalence and early sign-off) and 749 s (sign-off's layout
+checks: slice 145 s, intake 749 s, top 437 s, beside the unit tests, 662 s,
+and our own checks). CI takes 28.4 minutes, within the aim of about 30.

@@ -125,3 +125,5 @@ signoff-15,oau,sign-off,24a826e,,4545.1,13.5,0,8.7,,0,signoff_15.rst
 signoff-16,oau_slice,sign-off release,25248cd,,2841.0,7.5,0,7.5,,0,release_1_2.rst
 signoff-16,oau_intake,sign-off release,25248cd,,13142.9,2.5,0,5.8,,0,release_1_2.rst
 signoff-16,oau,sign-off release,25248cd,,4545.1,13.5,0,8.7,,0,release_1_2.rst
+ci-time-7,all,ci,f9f98e1,,,,,,,,ci_time.rst
+ci-time-8,all,ci,1ea1393,,,,,,,,ci_time.rst

@@ -53,7 +53,7 @@ Figures are those of signoff-15, which signoff-16 repeats, unless the last colum
 - The slice's starting utilization is 60.7% against 62%. Its outline is set by the macro row and has not changed, while its netlist lost the first flops' multiplexers. A slice 0.54 um lower would start at 61.4%, within the floorplan check's tolerance, but would narrow the die's east strip below its 25 um, so 62% needs another outline rule and a layout of every level. It is listed.
 - The top's flow times the shader inputs against the mean clock of the top's own registers, and flat timing against that of every register of both levels; the two stood 15.9 ps apart on se-2's top (`runs/scan_enable_tree.rst`). Flat timing passes, but the gap is not closed in the constraints.
 - The register file has a typical Liberty view only, so every figure that rests on it (macro paths, the partitions' views, power and drop) is an estimate.
-- CI has not been run on this round's commits.
+- CI passes 33 of 33 steps from a fresh clone of commit 1ea1393 in 28.4 minutes (ci-time-8, `runs/ci_time.rst`). On the tag `v1.2` it failed one step, the floorplan check's bad cases, which read the project's pending list and so took their utilization fault for the listed slice miss (ci-time-7); 1ea1393, after the tag, gives the bad cases an empty pending list of their own and changes nothing else.
 
 ## Layout of the repository
 
